@@ -68,14 +68,19 @@ Correlation
 
 For transmitter t and tap k = 0 .. 255 the estimate is
 
-    acc_t[k] = sum over m = 179 .. 689 of y[m + k] * c_t[m]
+    acc_t[k] = sum over m = 179 .. 689 of y[m + k] * (c_t[m] - s_t)
     h_t[k]   = sat16((acc_t[k] + 8) >>> 4)
 
 where y is the header as it stands in the sample buffer (raw in iteration 1,
-cleaned in iteration 2). The window holds 511 chips, and m + k never passes
-sample 944. ``h_t`` is 32 times the channel gain in sample units, within
-0.2%. The accumulator is 28 bits wide for I and for Q. TX2's tap 255 is
-written as zero.
+cleaned in iteration 2), s_1 = 1 and s_2 is the TX2 sign. The reference
+``c_t[m] - s_t`` is 0 or ``-2 s_t``. Correlating with the chips alone would
+leave every tap offset by the sum of all path gains over 16, because the
+sequence's periodic autocorrelation is -1 off its peak and its chips sum to
+-1. That offset cancels the combined response near DC when both signs are
+equal. With the shifted reference the periodic part gives exactly 512 times
+the gain, so ``h_t`` is 32 times the channel gain in sample units. The
+window holds 511 chips, and m + k never passes sample 944. The accumulator is
+28 bits wide for I and for Q. TX2's tap 255 is written as zero.
 
 Rebuilding a response
 ~~~~~~~~~~~~~~~~~~~~~
@@ -229,14 +234,17 @@ Correlator
 ``LANES`` (a multiple of 8, 16 to 40) lanes each hold one 28-bit complex
 accumulator with three operations: clear, accumulate ``acc += d * x``
 (d in {-1, 0, +1}, x the broadcast value), and shift (take the previous
-lane's accumulator). The broadcast value (a sample in correlation, a tap in
+lane's accumulator). In correlation the broadcast value is twice the sample
+and d is ``-s_t`` where the base chip is -1 and 0 elsewhere, which gives the
+shifted reference. In pass C the broadcast value is the tap and d is the
+chip. The broadcast value (a sample in correlation, a tap in
 pass C) reaches the lanes through a registered two-level tree: one root
 register, then one register per group of eight lanes. The chip ``d`` enters
 lane 0 and moves one lane per broadcast value.
 
 A correlation pass serves one transmitter and L consecutive taps
 k0 .. k0 + L - 1. It streams header samples n = k0 + 179 .. k0 + L - 1 + 689
-(511 + L - 1 values); lane j adds ``y[n] * c_t[n - k0 - j]`` when
+(511 + L - 1 values); lane j adds ``y[n] * (c_t[n - k0 - j] - s_t)`` when
 ``179 <= n - k0 - j <= 689``. The accumulators are then shifted out, lane
 L-1 first, rounded and written to the IR store. Taps beyond 255 are not
 written. An iteration is ``2 ceil(256 / L)`` passes, TX1's first.
