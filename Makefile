@@ -1,0 +1,124 @@
+include flow/config.mk
+
+THREADS ?= 4
+export THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth cells floorplan scan pdn gplace spares stitch dplace early signoff \
+        ci ci-tests ci-bench ci-flow ci-early ci-floorplan clean FORCE
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG   = signoff/$(DESIGN).toml
+B        = $(BUILD_DIR)
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+all: dplace
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of its inputs and settings ($(1), $(2)). It is dated just
+# before the stage's output ($(3)) when that output was built from the same hash, and renewed
+# only when the hash changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if [ -e $(3) ] && cmp -s $@.new $(3).hash; then \
+	   mv $@.new $@; touch -r $(3) -d '-1 second' $@; \
+	 elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) flow/config.mk
+
+$(B)/1_synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES),$(B)/1_synth.v)
+
+$(B)/1_synth.v: $(B)/1_synth.stamp
+	SYNTH_NETLIST=$@ SYNTH_STAT=$(B)/1_synth.stat.json \
+	  yosys -c flow/synth.tcl -l $(B)/1_synth.log > /dev/null || { tail -20 $(B)/1_synth.log; exit 1; }
+	@grep -A1 'Chip area for' $(B)/1_synth.stat.txt
+	@cp $< $@.hash
+
+synth: $(B)/1_synth.v
+
+cells: $(B)/1_synth.v
+	$(PYTHON) scripts/count_cells.py $(B)/1_synth.stat.json
+
+# PHYSICAL STAGES
+# Each script reads INPUT and writes OUTPUT, with the settings of flow/config.mk in its environment.
+PHYSICAL_INPUTS = flow/config.mk $(SDC_FILES) rtl/$(DESIGN).sv $(wildcard flow/common.tcl flow/common.py)
+
+openroad = openroad -no_init -no_splash -exit -threads $(THREADS) $(if $(filter %.py,$(1)),-python) $(1)
+
+define physical_stage
+$(B)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) $(3) $$(PHYSICAL_INPUTS),,$(B)/$(1).odb)
+
+$(B)/$(1).odb: $(B)/$(1).stamp
+	INPUT=$(2) OUTPUT=$$@ $$(call openroad,$(3)) < /dev/null 2>&1 | tee $(B)/$(1).log
+	@test -s $$@ || { echo "$(3) wrote no $$@"; exit 1; }
+	@cp $$< $$@.hash
+endef
+
+$(eval $(call physical_stage,2_floorplan,$(B)/1_synth.v,flow/floorplan.py))
+$(eval $(call physical_stage,3_scan,$(B)/2_floorplan.odb,flow/scan_swap.py))
+$(eval $(call physical_stage,4_pdn,$(B)/3_scan.odb,flow/pdn.tcl))
+$(eval $(call physical_stage,5_gplace,$(B)/4_pdn.odb,flow/gplace.tcl))
+$(eval $(call physical_stage,6_spares,$(B)/5_gplace.odb,flow/spares.py))
+$(eval $(call physical_stage,7_stitch,$(B)/6_spares.odb,flow/scan_stitch.py))
+$(eval $(call physical_stage,8_dplace,$(B)/7_stitch.odb,flow/dplace.tcl))
+
+floorplan: $(B)/2_floorplan.odb
+scan: $(B)/3_scan.odb
+pdn: $(B)/4_pdn.odb
+gplace: $(B)/5_gplace.odb
+spares: $(B)/6_spares.odb
+stitch: $(B)/7_stitch.odb
+dplace: $(B)/8_dplace.odb
+
+# SIGN-OFF
+early: $(B)/5_gplace.odb
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
+
+signoff: $(B)/final.odb $(B)/final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the target fails when any of them failed.
+CI_STEPS = ci-tests ci-bench ci-flow ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-tests:
+	$(PYTHON) -m pytest -q tests/
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+ci-flow: gplace
+
+# The two checks below judge the database that ci-flow left and never rebuild it.
+ci-early:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(B)/5_gplace.odb --out build/signoff/$(DESIGN).early
+
+ci-floorplan:
+	INPUT=$(B)/5_gplace.odb $(call openroad,flow/check_floorplan.py) < /dev/null
+
+clean:
+	rm -rf $(B) build/signoff/$(DESIGN).early build/signoff/$(DESIGN).bench
