@@ -209,3 +209,207 @@ register has reads zero and ignores writes. Addresses are byte addresses;
 A write to STATUS, whatever its data, clears HOLD, SOF_LOST and FLOOR_SEEN.
 ``ahb_irq`` is ``(HOLD & IRQ_EN[0]) | (SOF_LOST & IRQ_EN[1])`` as the
 register file sees them.
+
+Streams and arbitration
+-----------------------
+
+This section gives the outcome wherever two requests, a stall or a reset
+meet one of the block's streams or memories. Positions and frame numbers are
+counted from the frame start that the block locked to, as in the
+specification ("Sample buffer").
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The sample buffer grants one access per cycle by fixed priority. The grant
+is given in the cycle of the request, and a client keeps its request until
+it is granted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - client
+     - accesses
+     - what the client sees
+   * - 1
+     - ingest
+     - one write per sample, with a half mask
+     - always granted, so a sample never waits for the buffer, only for the
+       release point
+   * - 2
+     - tail canceller
+     - reads and writes of header samples 0 to 254 (pass A) and body
+       samples 0 to 254 (pass B)
+     - waits only in a cycle with an ingest write: one cycle in about 16 at
+       7.56 Msps, and at most three cycles in a row while ingest drains the
+       samples it held
+   * - 3
+     - fft_link
+     - body reads, and reads of the next header's samples 0 to 254
+     - waits for ingest and the tail canceller
+   * - 4
+     - correlator
+     - header reads
+     - waits for every other client
+
+Read data returns on the shared read bus exactly four cycles after the grant
+cycle, with the requester's own valid. Other clients must ignore the bus in
+that cycle. Accesses to one word take effect in grant order: a read granted
+after a write returns the written half and the unchanged other half. A write
+and a read are never granted in the same cycle.
+
+Ingest never overwrites a sample that an unfinished frame still needs. This
+is enforced by the release point, not by the arbiter (see "Frame starts and
+the release point" below).
+
+IR store
+~~~~~~~~
+
+Each IR bank (the TX1 and TX2 memories of one bank) grants one access per
+cycle by fixed priority: correlator, tail canceller, fft_link. The two banks
+are independent, so two clients on different banks are both granted in one
+cycle. A correlator access to one memory takes its whole bank for that
+cycle. Read data returns four cycles after the grant, both transmitters'
+words together for the tail canceller and fft_link. Accesses to one word take
+effect in grant order.
+
+Frame starts and the release point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` the block is unlocked. It takes every offered sample and
+drops it until a sample with ``fe_sof`` arrives, which becomes frame 0,
+position 0. From then on positions count modulo 4,725 and the frame number
+increments at every wrap, whatever ``fe_sof`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``fe_sof`` at position 0
+     - normal operation
+   * - early start: ``fe_sof`` at position p other than 0
+     - SOF_LOST is set. The sample is stored as position p, and the timing
+       does not move.
+   * - missing start: no ``fe_sof`` at position 0
+     - SOF_LOST is set. The sample is still position 0 of the next frame.
+   * - late start
+     - seen as a missing start at position 0 and an early start at the
+       real position, each of which sets SOF_LOST
+   * - ``fe_sof`` before lock
+     - the first one locks, and earlier samples are dropped without status
+
+The block never re-locks by itself. After a lost frame start it keeps its own
+timing, and software must pulse ``rst_n`` to lock again.
+
+Sample g (frame F, position p) is stored at buffer index g mod 5,120, so it
+reuses the slot of sample g - 5,120. Ingest writes sample g only when sample
+g - 5,120 lies before the release point. The release point is set by the
+oldest frame N that has not been fully streamed:
+
+- frame N, position 0, until frame N's last correlation ends,
+- then frame N, position 945 + p, where p is the next body sample that
+  fft_link will read for frame N (p = 0 until the body stream starts).
+
+A refused sample is held at the head of ingest. The capture register and
+two skid entries hold three samples, so ``fe_ready`` falls in the cycle after
+the third held sample is taken, and no sample is lost or taken twice. The
+sample is written within two cycles after the release point passes its slot. HOLD is set once per episode, which ends when ingest has written every sample
+it held.
+
+FFT engine holding a stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fft_out_valid``, ``fft_out_data`` and ``fft_out_last`` are registers whose
+enable is ``!fft_out_valid || fft_out_ready``. While the engine holds ready
+low the word stays on the port, and no word is dropped or repeated. fft_link
+reads ahead of the port by at most eight words.
+
+A hold has two effects:
+
+- The next frame's first correlation waits until fft_link has read body
+  sample 254 of the held frame, because that correlation overwrites R' and
+  the next header's samples 0 to 254, which the held stream still reads. The
+  whole schedule slips by the hold.
+- The release point stays at the held frame's body. With frame N's stream
+  held before body sample p, ingest refuses frame N+1's sample at position
+  1,340 + p (or frame N+2's sample at position p - 3,385 when p is 3,385 or
+  more). For a hold of the whole response stream (p = 0) this is frame N+1
+  position 1,340, which arrives 96,270 cycles after frame N's first header
+  sample at 7.56 Msps.
+
+The time a stream can slip past its planned start before ingest refuses a
+sample is therefore 96,270 cycles less the end of pass B. The specification
+("Frame schedule") lists it per lane count in its FFT hold column (24,122
+cycles at 32 lanes and two iterations, an estimate of the schedule model). A
+longer hold sets HOLD, and the throughput figure exceeds 75,000 cycles by
+the excess.
+
+The engine's words into the block are taken with ``fft_in_ready``, a
+register. The first 3,780 words after each stream are H, the next 3,780 are
+Y. The block counts words and does not use ``fft_in_last``. While the engine holds
+``fft_in_valid`` low, nothing moves and nothing times out.
+
+Demapper stalling
+~~~~~~~~~~~~~~~~~
+
+When the demapper holds ``dm_ready`` low, the equalizer stops taking Y, and
+fft_link stops taking words from the engine: ``fft_in_ready`` is low in the
+cycle after the equalizer stops, and at most two accepted Y words wait inside
+fft_link. No word is lost. fft_link also takes a Y word from the engine only
+in a cycle after the equalizer was ready to take one, so that the first Y
+words of a frame do not wait for the equalizer's H prefetch. The latency from
+an accepted Y word to its subcarrier on ``dm_`` is then at most 12 cycles
+whenever the demapper is ready (one cycle of capture in fft_link and the
+equalizer's pipeline).
+
+The next frame's stream starts only after the current frame's Y has been
+taken by the equalizer. A long demapper stall therefore holds the next
+frame's stream at its start, with the same outcome as an FFT hold of that
+stream (p = 0 above).
+
+Resets
+~~~~~~
+
+``rst_n`` acts on every stream as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - ``fe_``
+     - ``fft_out_``, ``fft_in_``
+     - ``dm_``
+   * - ``rst_n`` low, and until it is released through the synchronizer
+     - ``fe_ready`` low, nothing taken
+     - ``fft_out_valid`` and ``fft_in_ready`` low, and a transform in
+       progress is cut off
+     - ``dm_valid`` low, and subcarriers in flight are lost
+   * - first cycles after release
+     - ``fe_ready`` rises after the third rising edge of ``clk`` after
+       ``rst_n`` rises, and samples are dropped until the next ``fe_sof``
+     - ``fft_in_ready`` rises with ``fe_ready``, and the next 3,780 words
+       taken are H of the next stream
+     - idle until the first frame after lock is equalized
+   * - after lock
+     - frame 0 is the frame of that ``fe_sof``
+     - the first stream is frame 0's, once its pass B and pass C are done
+     - frames follow their streams
+
+The core forgets every frame in flight, the frame lock and its status (FRAMES,
+HOLD and SOF_LOST return to zero). A word offered by the front end or the
+engine in the cycle in which ``rst_n`` falls is not taken. A valid held by
+the sender through the reset is taken once ready rises, but the block treats
+it as new traffic.
+
+The FFT engine must be reset with ``rst_n``. This is an integration
+requirement: its streams carry no frame marker beyond ``fft_in_last`` and
+``fft_out_last``, which the block does not use to resynchronize. An engine
+that kept a partial transform, or an answer to one, would shift every later
+transform by that many words.
+
+``ahb_hresetn`` alone does not touch the streams. The core keeps its frame
+contexts, so a frame already latched keeps its settings, and the default
+configuration that follows the AHB reset applies from the next context that
+is latched.
