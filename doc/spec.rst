@@ -226,15 +226,20 @@ EQ store
 Subcarrier k of H lives in word ``k >> 1``, the even one in [31:0] and the
 odd one in [63:32]. Word w is memory ``w >> 9``, row ``w & 511``; 1,890 of
 the 2,048 words are used. fft_link writes H as it arrives; the equalizer
-reads it while Y arrives. Read data returns four cycles after the request.
+reads it while Y arrives. Read data returns four cycles after the grant.
 
 Correlator
 ~~~~~~~~~~
 
 ``LANES`` (a multiple of 8, 16 to 40) lanes each hold one 28-bit complex
-accumulator with three operations: clear, accumulate ``acc += d * x``
-(d in {-1, 0, +1}, x the broadcast value), and shift (take the previous
-lane's accumulator). In correlation the broadcast value is twice the sample
+accumulator with two operations: accumulate ``acc += d * x``
+(d in {-1, 0, +1}, x the broadcast value) and shift (take the previous
+lane's accumulator). There is no clear. At the start of a command L shifts
+bring the rounding offset (8 in correlation, 16 in pass C) into every lane,
+and each unload shifts the same offset in behind the results, so the
+rounding needs no adder. The 28-bit add is split into two 14-bit halves with
+the carry between them registered. One cycle with a zero operand before each
+unload settles the last carry. In correlation the broadcast value is twice the sample
 and d is ``-s_t`` where the base chip is -1 and 0 elsewhere, which gives the
 shifted reference. In pass C the broadcast value is the tap and d is the
 chip. The broadcast value (a sample in correlation, a tap in
@@ -252,8 +257,13 @@ written. An iteration is ``2 ceil(256 / L)`` passes, TX1's first.
 Pass C computes L outputs n0 .. n0 + L - 1 a pass. It streams h1[0 .. 255],
 then L empty cycles, then h2[0 .. 255]; lane j adds
 ``h_t[k] * c_t[n0 + j - k]``. The chips enter lane 0 in descending index
-order, and the empty cycles keep the two transmitters' chips apart in the
-lane chain. ``ceil(255 / L)`` passes make the 255 outputs.
+order. Lane j needs the chips n0 + 1 .. n0 + j for the first taps, so the
+chain is loaded with chips n0 + L - 1 .. n0 before h1[0] arrives (during the
+previous pass's unload, or a preload at the start of the command), and the
+L empty cycles load TX2's chips the same way before h2[0].
+``ceil(255 / L)`` passes make the 255 outputs. A correlation pass takes
+511 + 2L cycles (510 + L values, one settling cycle, L shifts) and a pass C
+pass 513 + 2L, when the buffer and the IR store grant freely.
 
 Tail canceller
 ~~~~~~~~~~~~~~
@@ -333,9 +343,12 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 ``reset_sync``, bypassed when ``scan_mode`` is 1. Its minimum length is four
 ``clk`` cycles. While the core is in reset ``fe_ready``, ``fft_in_ready``,
-``fft_out_valid`` and ``dm_valid`` are low, the core forgets every frame in
+``fft_out_valid`` and ``dm_valid`` are low (and stay low for the first three
+``clk`` edges after release, while the synchronizer releases), the core
+forgets every frame in
 flight and the frame lock, and the FFT engine must be reset with it (see the
-interface description). After release the core asks the register file for
+interface description). ``fe_ready`` and ``fft_in_ready`` are high again from
+the fourth edge. After release the core asks the register file for
 the whole configuration, so a core reset alone never leaves the core on
 defaults while the registers hold other values.
 

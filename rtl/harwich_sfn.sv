@@ -1,6 +1,6 @@
 // DTMB dual-transmitter SFN separator and one-tap equalizer.
 module harwich_sfn #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   // CORE CLOCK AND RESET
   input  logic        clk,

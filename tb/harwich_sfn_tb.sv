@@ -496,7 +496,7 @@ module harwich_sfn_tb;
       fe_wait = sample_offset(fe_index + 1) - sample_offset(fe_index) - 2;
       fe_index++;
       fe_valid <= 1'b0;
-    end else if (fe_valid && !fe_ready && rst_n && edges_since_reset > 2) begin
+    end else if (fe_valid && !fe_ready && rst_n && edges_since_reset > 4) begin
       refusals++;
     end
     if (fe_enable && !fe_valid && fe_index < fe_limit) begin
