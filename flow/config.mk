@@ -28,7 +28,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 export SYNTH_DONT_USE = sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* \
                         sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_IOPad*
-export SYNTH_KEEP_NETS = tx2_sign_load floor_hit floor_hit_take
+export SYNTH_KEEP_NETS = tx2_sign_load load_frame_odd floor_hit floor_hit_take floor_seen_read
 export SYNTH_CLOCK_PS  = 8333
 # ABC maps for delay (map -B 0.9 with sizing). Its stock &nf script gave slower logic on sg13g2.
 export ABC_SCRIPT      = flow/abc_delay.script

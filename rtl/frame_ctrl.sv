@@ -91,6 +91,7 @@ module frame_ctrl
   // CONTEXT SLOTS
   // Slot b holds the frame of bank b, so the slot index is the frame number's bit 0.
   (* keep *) logic tx2_sign_load;
+  (* keep *) logic load_frame_odd;     // frame number bit 0 of the context being loaded
   logic [1:0]        slot_load;
   logic [15:0]       load_frame;
   logic [12:0]       load_base;
@@ -123,6 +124,8 @@ module frame_ctrl
   // The first frame after lock loads its own context when its first correlation is due. Every
   // later frame is loaded when pass C for it starts.
   assign tx2_sign_load = cfg_tx2_neg;
+
+  assign load_frame_odd = load_frame[0];
 
   always_comb begin
     slot_load  = '0;
