@@ -28,16 +28,17 @@ def main():
         "  output logic [6:0] recip          // RT less its bit 7, which is one in every entry",
         ");",
         "",
-        f"  localparam logic [6:0] TABLE [{ENTRIES}] = '{{",
+        "  // Entry m is bits [7 m +: 7], so the vector lists the last entry first.",
+        f"  localparam logic [{7 * ENTRIES - 1}:0] TABLE = {{",
     ]
-    for row in range(0, ENTRIES, 8):
-        chunk = ", ".join(f"7'd{values[m] - 128}" for m in range(row, row + 8))
-        comma = "," if row + 8 < ENTRIES else ""
+    for row in range(ENTRIES - 8, -1, -8):
+        chunk = ", ".join(f"7'd{values[m] - 128}" for m in range(row + 7, row - 1, -1))
+        comma = "," if row > 0 else ""
         lines.append(f"    {chunk}{comma}")
     lines += [
         "  };",
         "",
-        "  assign recip = TABLE[mantissa];",
+        "  assign recip = TABLE[7 * mantissa +: 7];",
         "",
         "endmodule",
     ]
