@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth cells floorplan scan pdn gplace spares stitch dplace early signoff \
-        ci ci-tests ci-bench ci-flow ci-early ci-floorplan clean FORCE
+        ci ci-tests ci-bench ci-flow ci-early ci-floorplan four-state scan-shift clean FORCE
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -90,7 +90,7 @@ signoff: $(B)/final.odb $(B)/final.gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails when any of them failed.
-CI_STEPS = ci-tests ci-bench ci-flow ci-early ci-floorplan
+CI_STEPS = ci-tests four-state ci-bench ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -119,6 +119,16 @@ ci-early:
 
 ci-floorplan:
 	INPUT=$(B)/5_gplace.odb $(call openroad,flow/check_floorplan.py) < /dev/null
+
+# OWN CHECKS
+# No control output unknown after reset (Icarus, four-state), and a shift through every chain of the
+# stitched netlist at 40 ns.
+four-state:
+	$(PYTHON) scripts/four_state.py
+
+SCAN_DB ?= $(B)/8_dplace.odb
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --db $(SCAN_DB)
 
 clean:
 	rm -rf $(B) build/signoff/$(DESIGN).early build/signoff/$(DESIGN).bench

@@ -1,0 +1,50 @@
+# KIT VIEWS
+# The stages after placement time the slow and the fast corner in one session, so the corners are defined
+# ahead of every Liberty file and common.tcl, which reads the slow views alone, is not sourced.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# THREADS
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# DESIGN SETTINGS
+# The same layers and dont-use list as the placement stages (common.tcl).
+proc design_settings {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrbp* sg13g2_sdf*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+}
+
+# CONSTRAINTS
+# The 5% derates come first, so that the SDC's own derates take precedence.
+proc read_constraints {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  read_sdc $::env(SDC_FUNC)
+}
+
+# TIMING SUMMARY
+proc report_corners {file} {
+  set out [open $file a]
+  foreach corner {slow fast} {
+    puts $out "corner $corner"
+    puts $out "  setup wns [format %.3f [sta::worst_slack_corner [sta::find_corner $corner] max]]"
+    puts $out "  hold wns  [format %.3f [sta::worst_slack_corner [sta::find_corner $corner] min]]"
+  }
+  puts $out "setup tns [format %.3f [sta::total_negative_slack_cmd max]]"
+  puts $out "hold tns  [format %.3f [sta::total_negative_slack_cmd min]]"
+  close $out
+}
