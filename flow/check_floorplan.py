@@ -339,7 +339,7 @@ def scan_loads(net, seen):
                 found.append(iterm.getInst())
             elif iterm.isInputSignal() and is_buffer(iterm.getInst()):
                 stack.append(iterm.getInst().findITerm("X").getNet())
-            elif iterm.getMTerm().getName() == "A" and iterm.getInst().getName().startswith("scan_out_gate_"):
+            elif iterm.getMTerm().getName() == "A" and iterm.getInst().getName().startswith(("scan_in_gate_", "scan_out_gate_")):
                 stack.append(iterm.getInst().findITerm("X").getNet())
     return found, ports
 

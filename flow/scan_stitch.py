@@ -173,7 +173,16 @@ for index, chain in enumerate(chains):
     if port_net is None:
         port_net = odb.dbNet.create(block, scan_in[index].getName())
         scan_in[index].connect(port_net)
-    previous_net = port_net
+    # scan_in enters through an AND with scan_mode, for the same reason as scan_out below: the flops'
+    # SCD setup check holds whatever scan_en is, and the port's 9 ns outside delay exceeds the period.
+    gate = odb.dbInst.create(block, and_master, f"scan_in_gate_{index}")
+    x, y = centre(scan_in[index])
+    gate.setLocation(int(x), int(y))
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(port_net)
+    gate.findITerm("B").connect(scan_mode.getNet())
+    previous_net = odb.dbNet.create(block, f"scan_in_gated_{index}")
+    gate.findITerm("X").connect(previous_net)
     previous = centre(scan_in[index])
     for inst in chain:
         connect(inst.findITerm("SCD"), previous_net)

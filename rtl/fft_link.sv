@@ -154,7 +154,6 @@ module fft_link
   logic        head_take;
   logic        capture_move;
   logic [1:0]  in_occupancy;
-  logic [1:0]  in_occupancy_next;
   logic        in_phase_y;
   logic [11:0] in_count;
   logic        accept_phase_y;      // the next word taken from the engine is a Y word
@@ -478,13 +477,6 @@ module fft_link
 
   assign in_occupancy = {1'b0, capture_valid} + {1'b0, skid_valid};
 
-  always_comb begin
-    in_occupancy_next = in_occupancy;
-    if (in_accept)
-      in_occupancy_next = in_occupancy_next + 2'd1;
-    if (head_take)
-      in_occupancy_next = in_occupancy_next - 2'd1;
-  end
 
   // A Y word is taken only while the equalizer can take one, so that no Y word waits here for
   // the equalizer's H prefetch and the latency to the demapper stays within its budget.
@@ -502,13 +494,25 @@ module fft_link
     end
   end
 
+  // The ready register's next value is prepared from flops for both outcomes of the handshake, so
+  // fft_in_valid only selects between them and stays within its input budget.
+  logic [1:0] occupancy_idle;
+  logic [1:0] occupancy_taken;
+  logic       ready_idle;
+  logic       ready_taken;
+
+  assign occupancy_idle  = in_occupancy - {1'b0, head_take};
+  assign occupancy_taken = in_occupancy + 2'd1 - {1'b0, head_take};
+  assign ready_idle      = occupancy_idle < 2'd2 && (!accept_phase_y || y_ready);
+  assign ready_taken     = occupancy_taken < 2'd2 &&
+                           (accept_count == 12'(BODY_LEN - 1) ? (accept_phase_y || y_ready)
+                                                              : (!accept_phase_y || y_ready));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       fft_in_ready <= 1'b0;
-    else if (in_accept && accept_count == 12'(BODY_LEN - 1))
-      fft_in_ready <= in_occupancy_next < 2'd2 && (accept_phase_y || y_ready);
     else
-      fft_in_ready <= in_occupancy_next < 2'd2 && (!accept_phase_y || y_ready);
+      fft_in_ready <= in_accept ? ready_taken : ready_idle;
   end
 
   // H AND Y

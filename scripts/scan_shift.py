@@ -85,7 +85,7 @@ def trace_chains(instances, aliases):
                 found.append(("flop", name, inverted))
             elif pin == "A" and BUFFER.fullmatch(cell) and "X" in pins:
                 found += reach(pins["X"], inverted, visited)
-            elif pin == "A" and cell.startswith("sg13g2_and2") and name.startswith("scan_out_gate_") and "X" in pins:
+            elif pin == "A" and cell.startswith("sg13g2_and2") and name.startswith(("scan_in_gate_", "scan_out_gate_")) and "X" in pins:
                 # output gate, open while scan_mode is 1
                 found += reach(pins["X"], inverted, visited)
             elif pin == "A" and INVERTER.fullmatch(cell) and "Y" in pins:
