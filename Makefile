@@ -81,6 +81,42 @@ spares: $(B)/6_spares.odb
 stitch: $(B)/7_stitch.odb
 dplace: $(B)/8_dplace.odb
 
+# ROUTING STAGES
+# From the clock tree on, each stage times the slow and the fast corner, set up in flow/corners.tcl.
+.PHONY: cts grt drt final gds
+ROUTE_INPUTS  = flow/corners.tcl $(PHYSICAL_INPUTS)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define route_stage
+$(B)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) $(3) $$(ROUTE_INPUTS),,$(B)/$(1).odb)
+
+$(B)/$(1).odb: $(B)/$(1).stamp
+	INPUT=$(2) OUTPUT=$$@ $$(call openroad,$(3)) < /dev/null 2>&1 | tee $(B)/$(1).log
+	@test -s $$@ || { echo "$(3) wrote no $$@"; exit 1; }
+	@cp $$< $$@.hash
+endef
+
+$(eval $(call route_stage,9_cts,$(B)/8_dplace.odb,flow/cts.tcl))
+$(eval $(call route_stage,10_grt,$(B)/9_cts.odb,flow/grt.tcl))
+$(eval $(call route_stage,11_drt,$(B)/10_grt.odb,flow/drt.tcl))
+$(eval $(call route_stage,final,$(B)/11_drt.odb,flow/final.tcl))
+
+# The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
+$(B)/final_gds.stamp: $(B)/final.odb FORCE
+	$(call stamp,$(B)/final.def flow/gds.py,,$(B)/final.gds)
+
+$(B)/final.gds: $(B)/final_gds.stamp
+	INPUT=$(B)/final.def OUTPUT=$@ $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $(B)/final_gds.log
+	@test -s $@ || { echo "flow/gds.py wrote no $@"; exit 1; }
+	@cp $< $@.hash
+
+cts: $(B)/9_cts.odb
+grt: $(B)/10_grt.odb
+drt: $(B)/11_drt.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+
 # SIGN-OFF
 early: $(B)/5_gplace.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
@@ -109,7 +145,7 @@ ci-tests:
 	$(PYTHON) -m pytest -q tests/
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).bench
 
 ci-flow: gplace
 

@@ -30,6 +30,9 @@ CHANGES_TX2 = Channel({150: polar(420, -15), 158: polar(150, 110), 210: polar(12
 TWOPATH_TX1 = Channel({0: polar(PATH_GAIN, 17)})
 TWOPATH_TX2 = Channel({200: polar(PATH_GAIN, 80)})
 
+SATURATION_TX1 = Channel({0: polar(2400, 45), 3: polar(1900, 200), 9: polar(1000, 30)})
+SATURATION_TX2 = Channel({1: polar(2000, 225), 9: polar(1000, 30), 250: polar(1000, 10)})
+
 FLOOR_TX1 = Channel({0: polar(PATH_GAIN, 10), 33: polar(PATH_GAIN, 190)})
 FLOOR_TX2 = Channel({12: polar(300, 100)})
 
@@ -51,6 +54,18 @@ CASES = {
     "floor": dict(
         frames=3, seed=14, noise=4.0, tx1=FLOOR_TX1, tx2=FLOOR_TX2,
         configs=[config_word(0x0080, 11, 0, 0)] * 3),
+    "series": dict(
+        frames=6, seed=16, noise=8.0, tx1=CHANGES_TX1, tx2=CHANGES_TX2,
+        configs=[config_word(floor, shift, one_iter, neg) for floor, shift, one_iter, neg in (
+            (0x0020, 11, 0, 0),
+            (0x0080, 13, 0, 1),
+            (0x0010, 12, 1, 1),
+            (0x0040, 10, 0, 0),
+            (0x0008, 12, 1, 1),
+            (0x0030, 11, 0, 0))]),
+    "saturation": dict(
+        frames=3, seed=17, noise=8.0, tx1=SATURATION_TX1, tx2=SATURATION_TX2,
+        configs=[config_word(0x0400, 16, 0, 0)] * 3),
     "oneiter": dict(
         frames=3, seed=15, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
         configs=[config_word(0x0010, 12, 1, 1)] * 3),

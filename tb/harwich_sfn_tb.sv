@@ -122,6 +122,7 @@ module harwich_sfn_tb;
   int  dm_stall_pct = 0;
   int  hold_within_frame = -1;    // body held up to the buffer limit
   int  hold_beyond_frame = -1;    // body held past it
+  int  dm_hold_frame = -1;        // demapper held from this frame's last Y until the next frame's Y is offered
   int  last_output = -1;          // last frame with expected output
   bit  print_frame_figure = 1'b0;
 
@@ -238,6 +239,11 @@ module harwich_sfn_tb;
   int     eq_latency_max = 0;
   int     latency_words = 0;
   int     dm_burst = 0;
+  int     dm_hold_state = 0;      // 0 idle, 1 holding, 2 single-cycle pulses, 3 released
+  longint dm_hold_started = 0;
+  longint dm_hold_cycles = 0;
+  int     dm_hold_offered = 0;    // cycles with the next frame's Y on offer during the hold
+  int     dm_pulse_cycles = 0;
 
   // handshake checks
   bit          fft_out_waiting = 1'b0;
@@ -255,8 +261,14 @@ module harwich_sfn_tb;
   endfunction
 
   function automatic logic [24:0] sample_word(input int index);
-    if (fe_synthetic) return {(index == 0 || index == 100), 24'h000000};
+    if (fe_synthetic) return {(index == 0 || index == 100 || index == 200), 24'h000000};
     return fe_mem[index];
+  endfunction
+
+  // The last Y words of the held frame flow without gaps or stalls, so that the equalizer has taken all
+  // of them when the hold starts and the last subcarriers wait inside its pipeline.
+  function automatic bit hold_tail();
+    return dm_hold_state == 0 && tx_active && tx_is_y && tx_frame == dm_hold_frame && tx_index >= CARRIERS - 64;
   endfunction
 
   function automatic string transform_name(input int index);
@@ -404,6 +416,10 @@ module harwich_sfn_tb;
       // FFT engine: answers, H then Y
       if (fft_in_valid && fft_in_ready) begin
         if (tx_is_y) y_accept.push_back(cycle);
+        if (tx_is_y && tx_frame == dm_hold_frame && tx_index == CARRIERS - 1 && dm_hold_state == 0) begin
+          dm_hold_state = 1;
+          dm_hold_started = cycle;
+        end
         tx_index++;
         if (tx_index == CARRIERS) tx_active = 1'b0;
       end
@@ -416,7 +432,7 @@ module harwich_sfn_tb;
         if (tx_is_y) y_frames.push_back(tx_frame);
       end
       if (!fft_in_valid || fft_in_ready) begin
-        if (tx_active && tx_frame <= last_output && core_random_below(100) >= fft_gap_pct) begin
+        if (tx_active && tx_frame <= last_output && (hold_tail() || core_random_below(100) >= fft_gap_pct)) begin
           fft_in_valid <= 1'b1;
           {fft_in_last, fft_in_data} <= fft_in_mem[tx_frame * FFT_WORDS + (tx_is_y ? CARRIERS : 0) + tx_index];
         end else if (tx_active && tx_frame > last_output) begin
@@ -465,9 +481,23 @@ module harwich_sfn_tb;
         dm_count = 0;
       end
     end
+    // Directed hold, released once the next frame's Y has been on offer for 20 cycles. The release is a
+    // train of single-cycle pulses, so that the next frame's first Y reaches the equalizer while the
+    // held frame's last subcarriers are still in its first stages.
+    if (dm_hold_state == 1 && fft_in_valid && tx_is_y && tx_frame == dm_hold_frame + 1) dm_hold_offered++;
+    if (dm_hold_state == 1 && dm_hold_offered >= 20) begin
+      dm_hold_state = 2;
+      dm_hold_cycles = cycle - dm_hold_started;
+    end else if (dm_hold_state == 2) begin
+      dm_pulse_cycles++;
+      if (dm_pulse_cycles == 96) dm_hold_state = 3;
+    end
+
     if (dm_burst > 0) dm_burst--;
     else if (dm_stall_pct > 0 && core_random_below(500) == 0) dm_burst = 20 + core_random_below(200);
-    if (dm_stall_pct == 0) dm_ready <= 1'b1;
+    if (dm_hold_state == 1) dm_ready <= 1'b0;
+    else if (dm_hold_state == 2) dm_ready <= (dm_pulse_cycles % 8 == 0);
+    else if (dm_stall_pct == 0 || hold_tail()) dm_ready <= 1'b1;
     else dm_ready <= (dm_burst == 0) && (core_random_below(100) >= dm_stall_pct);
 
     // front end: one sample each 1000/63 cycles, a refused sample held until taken
@@ -513,12 +543,14 @@ module harwich_sfn_tb;
   // AHB-LITE MASTER
   int ahb_errors = 0;
   bit ahb_busy = 1'b0;
+  bit irq_steady = 1'b0;          // a status bit with its interrupt enabled is set and not cleared
 
   always @(posedge ahb_hclk) begin
     if (ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       ahb_errors++;
       if (ahb_errors <= 3) error($sformatf("AHB slave answer hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
+    if (irq_steady && ahb_irq !== 1'b1) error("ahb_irq fell while its status bit was set");
   end
 
   // The master drives 1 ns after each hclk edge and takes read data through a flop on the edge,
@@ -650,6 +682,19 @@ module harwich_sfn_tb;
     if ((status & mask) != value)
       error($sformatf("%s: STATUS read 0x%08h after %0d reads, expected 0x%08h under mask 0x%08h",
                       what, status, reads, value, mask));
+  endtask
+
+  // A status bit once seen set stays set on every read until STATUS is written, and so does the
+  // interrupt that it enables.
+  task automatic status_stays(input int bit_index, input int reads, input string what);
+    logic [31:0] status;
+    repeat (2) @(posedge ahb_hclk);
+    irq_steady = 1'b1;
+    for (int n = 0; n < reads; n++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (!status[bit_index]) error($sformatf("%s: STATUS read 0x%08h on read %0d after the bit was seen", what, status, n));
+    end
+    irq_steady = 1'b0;
   endtask
 
   // RESETS
@@ -905,11 +950,22 @@ module harwich_sfn_tb;
     if (ahb_irq !== 1'b0) error("ahb_irq high with SOF_LOST set and IRQ_EN[1] clear");
     ahb_write(ADDR_IRQ_EN, 32'h2);
     while (fe_index < fe_limit) @(posedge clk);
+    status_stays(STATUS_SOF_LOST, 8, "SOF_LOST after an early frame start");
     ahb_write(ADDR_STATUS, 32'h0);
-    status_wait(32'h7 << STATUS_HOLD, 32'h0, 40, "STATUS clear", status);
+    status_wait(32'h7 << STATUS_HOLD, 32'h0, 1, "first read after STATUS clear", status);
     repeat (2) @(posedge ahb_hclk);
     if (ahb_irq !== 1'b0) error("ahb_irq high after STATUS clear");
     ahb_expect(ADDR_IRQ_EN, 32'h2, "IRQ_EN after STATUS clear");
+
+    // second early start after the clear, with the clear toggle back at its reset value
+    fe_limit = 260;
+    status_wait(32'h1 << STATUS_SOF_LOST, 32'h1 << STATUS_SOF_LOST, 400, "second early frame start", status);
+    status_stays(STATUS_SOF_LOST, 8, "SOF_LOST after the second early frame start");
+    while (fe_index < fe_limit) @(posedge clk);
+    ahb_write(ADDR_STATUS, 32'h0);
+    status_wait(32'h7 << STATUS_HOLD, 32'h0, 1, "first read after the second STATUS clear", status);
+    repeat (2) @(posedge ahb_hclk);
+    if (ahb_irq !== 1'b0) error("ahb_irq high after the second STATUS clear");
   endtask
 
   task automatic run_rst_core();
@@ -1060,8 +1116,9 @@ module harwich_sfn_tb;
     status_wait(32'h1 << STATUS_HOLD, 32'h1 << STATUS_HOLD, 40, "HOLD after a hold past the limit", status);
     repeat (2) @(posedge ahb_hclk);
     if (ahb_irq !== 1'b1) error("ahb_irq low with HOLD and IRQ_EN[0] set");
+    status_stays(STATUS_HOLD, 8, "HOLD after a hold past the limit");
     ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    status_wait(32'h1 << STATUS_HOLD, 32'h0, 40, "HOLD after STATUS clear", status);
+    status_wait(32'h1 << STATUS_HOLD, 32'h0, 1, "first read after STATUS clear", status);
     repeat (2) @(posedge ahb_hclk);
     if (ahb_irq !== 1'b0) error("ahb_irq high after STATUS clear");
     wait_frames(2, last_output);
@@ -1158,6 +1215,10 @@ module harwich_sfn_tb;
         if (case_name == "") case_name = "floor";
         if (frames == 0) frames = 3;
       end
+      "saturation": begin
+        if (case_name == "") case_name = "saturation";
+        if (frames == 0) frames = 3;
+      end
       "rst_core": begin
         if (case_name == "") case_name = "oneiter";
         if (frames == 0) frames = 4;
@@ -1177,8 +1238,9 @@ module harwich_sfn_tb;
         if (frames == 0) frames = 3;
       end
       "dm_stall": begin
-        if (case_name == "") case_name = "workload";
-        if (frames == 0) frames = 3;
+        if (case_name == "") case_name = "series";
+        if (frames == 0) frames = 6;
+        dm_hold_frame = 0;
         dm_stall_pct = 40;
         fft_stall_pct = 20;
         fft_gap_pct = 20;
@@ -1237,6 +1299,11 @@ module harwich_sfn_tb;
       if (status[STATUS_FLOOR_SEEN]) error("FLOOR_SEEN set in revision A0");
     end
     if (test_name != "ahb_first") check_frame_count();
+    if (dm_hold_frame >= 0) begin
+      if (dm_hold_state != 3) error($sformatf("demapper hold after frame %0d did not take place", dm_hold_frame));
+      else $display("demapper held %0d cycles from frame %0d's last Y until frame %0d's Y was on offer", dm_hold_cycles,
+                    dm_hold_frame, dm_hold_frame + 1);
+    end
     if (test_name == "workload" && refusals != 0) $display("sample refused in %0d cycles of the workload", refusals);
 
     // summary

@@ -40,8 +40,10 @@ figures come from RTL simulation with the kit's SRAM models.
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the bit-exact reference model
-and its tests, the full RTL, the self-checking testbench (eleven runs, all
-passing under `signoff run ... --only lock,design,bench`), constraints for
+and its tests, the full RTL, the self-checking testbench (twelve runs, all
+passing under `signoff run ... --only lock,design,bench`; mutants 27 of 30
+and 19 of 20 in control logic; 99.4% of lines and 97.3% of branches
+covered), constraints for
 `func` and `shift`, and the flow from synthesis through scan stitching and
 detailed placement with the floorplan check.
 
@@ -71,7 +73,7 @@ package registries.
     make ci
 
 This runs the model tests, the four-state check, `signoff run
-signoff/harwich_sfn.toml --only lock,design,bench`, the flow through global
+signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check, and ends with `ci: N passed, N failed`.
 
