@@ -45,7 +45,7 @@ changed, and the test or run that covers it. Bench runs are named by their
      - Pass C rebuilds the next header's own response on the idle
        correlator lanes, and the body stream adds the next header less that
        response to body samples 0 to 254.
-     - model test ``test_dr3_circular_body``; bench ``twopath``
+     - model test ``test_dr3_two_path_equalized_error``; bench ``twopath``
    * - DR-4
      - The previous body's tail was rebuilt from received samples, so with a
        0 dB echo the second iteration gained nothing.
@@ -53,7 +53,7 @@ changed, and the test or run that covers it. Bench runs are named by their
      - The tail is the received head less the header's own rebuilt
        response, so the cleaned header holds that response in samples 0 to
        254 and no decided data is used.
-     - model test ``test_dr4_second_iteration``; bench ``twopath``
+     - model test ``test_dr4_second_iteration_improves_estimate``; bench ``twopath``
    * - DR-5
      - A correlation pass was counted as 1,016 cycles at 32 lanes instead of
        1,017.
@@ -83,14 +83,17 @@ changed, and the test or run that covers it. Bench runs are named by their
      - The sticky flop is set by ``floor_hit`` and its stage's
        valid-and-advance (``floor_hit_take``), both kept by name in A0, and
        ``floor_hit`` has a reset.
-     - A1 bench run; four-state simulation after reset
+     - A0: synthesis stops if ``floor_hit`` or ``floor_hit_take`` is
+       lost; the four-state run checks the outputs after reset. The A1
+       bench run is open until A1 is built.
    * - DR-9
      - sg13g2 has no enable flop, so an XOR at the context flop's D input
        would invert the sign every cycle while the frame bit is 1.
      - minor
      - The XOR goes on the recirculating mux's load input
        (``tx2_sign_load``), which is kept through synthesis.
-     - A1 equivalence and the A1 bench run
+     - synthesis stops if ``tx2_sign_load`` or ``load_frame_odd`` is lost;
+       A1 equivalence and the A1 bench run are open until A1 is built
    * - DR-10
      - ``eq_latency_cycles`` counted demapper stalls.
      - minor
@@ -117,7 +120,7 @@ changed, and the test or run that covers it. Bench runs are named by their
        the status bundle.
      - serious (A1)
      - Two spare ``hclk`` flops form its synchronizer.
-     - crossings check on the A1 configuration
+     - crossings check on the A1 configuration, open until A1 is built
    * - DR-14
      - ``fft_in`` pins were drawn on the north edge over a macro, which
        blocks Metal2 and Metal4 there.
@@ -171,3 +174,23 @@ changed, and the test or run that covers it. Bench runs are named by their
        after the next header's sample n is written.
      - bench ``workload`` (LANES at its final value) and ``fft_hold``; the
        schedule table
+   * - DR-20
+     - Found by the model tests, not the review: correlating with the chips
+       alone left every tap offset by the sum of all path gains over 16,
+       because the sequence's off-peak correlation is -1. At equal TX
+       signs this cancelled the combined response near DC (twopath EVM
+       -15.8 dB), and the second iteration gained nothing.
+     - serious
+     - The correlation uses the reference c - s (0 or -2s), which gives
+       exactly 512 times the gain in the periodic part.
+     - model tests ``test_dr3_two_path_equalized_error`` and
+       ``test_dr4_second_iteration_improves_estimate``; every bench run
+       compares the response words
+   * - DR-21
+     - Found in the correlator's unit tests: pass C as first written lost
+       the terms of lane j for taps k < j, because the chip chain was empty
+       when the first tap arrived (247 of 255 words wrong).
+     - serious
+     - The chain is preloaded with the chips of the first taps, and the
+       empty cycles between the transmitters load TX2's chips.
+     - every bench run (the body words 0 to 254 use pass C's result)

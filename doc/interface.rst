@@ -413,3 +413,50 @@ transform by that many words.
 contexts, so a frame already latched keeps its settings, and the default
 configuration that follows the AHB reset applies from the next context that
 is latched.
+
+Register access and the bridge
+------------------------------
+
+A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+are high at the end of its address phase, including the first cycle after
+``ahb_hresetn`` rises. A write lands at the end of its data phase. Read data
+is registered at the end of the address phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a read whose address phase is the data phase of a write to the same
+       register
+     - the read returns the value after the write (``ahb_hwdata`` is
+       forwarded); a STATUS read there shows HOLD, SOF_LOST and FLOOR_SEEN
+       cleared
+   * - a write to CTRL, FLOOR or CSI while a frame is in progress
+     - the register changes at once and never waits for the core; the core
+       receives the whole set within 16 ``clk`` cycles, and each frame takes
+       the values present when its context is latched
+   * - two writes closer together than the bridge's round trip
+     - the core receives the later set; an intermediate set may be skipped
+   * - a status event in the core in the same cycle as the clear from a
+     STATUS write
+     - the event wins, and the bit reads set again after the next snapshot
+   * - a STATUS write
+     - the sticky bits read clear from the first read after the write and
+       ``ahb_irq`` falls one ``hclk`` cycle after the data phase; FRAMES is
+       not cleared
+   * - ``rst_n`` released alone
+     - the core asks for the whole configuration and runs on it from the
+       next context that is latched; the registers keep their values
+   * - ``ahb_hresetn`` alone
+     - the registers return to their defaults, which are then sent to the
+       core; HOLD and SOF_LOST are cleared in the core too, and FRAMES reads
+       0 until the next snapshot arrives
+   * - both resets together, in either order
+     - the core runs on the defaults after both are released
+
+The minimum reset lengths are four ``clk`` cycles for ``rst_n`` and one
+``hclk`` cycle for ``ahb_hresetn``. After its own reset each side of the
+bridge waits for the other side to settle (15 ``clk`` or 7 ``hclk`` cycles)
+before it answers a toggle, so a handshake that a reset cut short never
+mixes two sets.
