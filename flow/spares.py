@@ -198,9 +198,9 @@ row_height = masters["sg13g2_inv_1"].getHeight() / dbu
 kept = []
 for k, (site, domain) in enumerate(zip(sites, spare_domains)):
     prefix = f"spare_{k:03d}"
-    low_a = odb.dbNet.create(block, f"{prefix}_tie_lo_a")
-    low_b = odb.dbNet.create(block, f"{prefix}_tie_lo_b")
-    high = odb.dbNet.create(block, f"{prefix}_tie_hi")
+    low_a = odb.dbNet.create(block, f"{prefix}_low_a")
+    low_b = odb.dbNet.create(block, f"{prefix}_low_b")
+    high = odb.dbNet.create(block, f"{prefix}_high")
     q = odb.dbNet.create(block, f"{prefix}_q")
 
     # Lower row: the flop and its ties. Upper row: the gates.
