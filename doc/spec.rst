@@ -318,6 +318,11 @@ model's output and is repeated here.
 
 .. include:: schedule_table.rst
 
+``LANES`` is 24. It is the fewest lanes that hold one frame per 75,000
+cycles with two iterations: the bench's workload run reads 75,000 cycles at
+24 lanes and 84,280 at 16, where pass B waits for pass C's reads of the same
+IR bank. More lanes only add cells (about 530 each).
+
 Clocks and resets
 -----------------
 
