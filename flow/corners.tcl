@@ -38,13 +38,12 @@ proc read_constraints {} {
 
 # TIMING SUMMARY
 proc report_corners {file} {
-  set out [open $file a]
   foreach corner {slow fast} {
-    puts $out "corner $corner"
-    puts $out "  setup wns [format %.3f [sta::worst_slack_corner [sta::find_corner $corner] max]]"
-    puts $out "  hold wns  [format %.3f [sta::worst_slack_corner [sta::find_corner $corner] min]]"
+    report_checks -path_delay max -scenes $corner -format slack_only >> $file
+    report_checks -path_delay min -scenes $corner -format slack_only >> $file
   }
-  puts $out "setup tns [format %.3f [sta::total_negative_slack_cmd max]]"
-  puts $out "hold tns  [format %.3f [sta::total_negative_slack_cmd min]]"
-  close $out
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -max -digits 3 >> $file
+  report_tns -min -digits 3 >> $file
 }

@@ -1,0 +1,225 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(INPUT)
+design_settings
+read_constraints
+set reports $::env(REPORTS)
+file mkdir $reports
+set summary $reports/cts_timing.rpt
+file delete $summary
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM CLOCK PINS
+# The macros' clock pins leave the clock net before the tree is built, so that the tree balances the
+# registers alone. They get a branch of their own below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    set clock_net [$pin getNet]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# REGISTER TREE
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks.
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none
+
+# CLOCK FANOUT
+# The tree builder can leave a small tree's root with more than 8 loads (hclk's, with 16). Its loads are
+# split by position between new buffers, one level more for every sink of that net.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+    set split_net [odb::dbNet_create $block [$net getName]_split$group]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$inst getName]_split$group]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load $members {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+  }
+}
+
+# SRAM BRANCH
+# The 13 clock pins hang on a branch of their own from the clock port: a root buffer at the port, one trunk
+# buffer in the middle column for the northern macros and one for the southern, and a leaf buffer for
+# each macro at the mouth of the channel that its pins face. The trunks thus run in the middle column and
+# the leaves along the channels, never across a macro. With three buffers against the register tree's six
+# to eight levels and its gates, the macros lead the registers by more than wanted; the lead is set below.
+proc add_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+set bterm [lindex [$clock_net getBTerms] 0]
+set port_box [$bterm getBBox]
+set port_x [expr {[$port_box xMin] / 1000.0}]
+set port_y [expr {[$port_box yMin] / 1000.0}]
+set root_net [new_net clk_sram]
+add_buffer clkbuf_sram_root sg13g2_buf_16 $port_x [expr {$port_y - 15}] $clock_net $root_net
+
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2000.0}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2000.0}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+foreach pin $sram_clock_pins {
+  set macro_box [[$pin getInst] getBBox]
+  if {[$macro_box xMax] / 1000.0 < $middle_x} {
+    set west_edge [expr {max($west_edge, [$macro_box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$macro_box xMin])}]
+  }
+}
+foreach side {north south} y [list [expr {$middle_y + 400}] [expr {$middle_y - 400}]] {
+  set trunk_net($side) [new_net clk_sram_$side]
+  add_buffer clkbuf_sram_$side sg13g2_buf_16 $port_x $y $root_net $trunk_net($side)
+}
+
+foreach pin $sram_clock_pins {
+  set inst [$pin getInst]
+  set box [$pin getBBox]
+  set x [expr {[$box xMin] < $middle_x * 1000 ? $west_edge / 1000.0 + 4 : $east_edge / 1000.0 - 10}]
+  set y [expr {[$box yMin] / 1000.0}]
+  set side [expr {$y > $middle_y ? "north" : "south"}]
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
+  set leaf_net [new_net clk_sram_$name]
+  # in the channel that the pins face, at its mouth
+  set macro_box [$inst getBBox]
+  set offset [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2000.0 ? 6 : -10}]
+  add_buffer clkbuf_sram_$name sg13g2_buf_8 $x [expr {$y + $offset}] $trunk_net($side) $leaf_net
+  $pin connect $leaf_net
+}
+
+# LEGAL TREE
+# A channel's rows are closed in by macros, so a cell that finds no site there has to reach the middle
+# column, further than the placer's default search of 500 sites.
+estimate_parasitics -placement
+repair_clock_nets
+set displacement {800 400}
+detailed_placement -max_displacement $displacement
+
+# PROPAGATED CLOCKS
+# The SDC is read again once the tree stands, so that port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM LEAD
+# The macros' clock leads the registers' mean arrival at the slow corner by 0.6 to 0.8 ns. Clock to A_DOUT is
+# up to 6.56 ns there, so each 0.1 ns of lead is 0.1 ns more for the read capture. A_DIN holds up to 1.05 ns
+# at the slow corner and 0.41 ns at the fast one, against a clock-to-Q of about 0.3 and 0.1 ns, so a lead
+# under about 0.75 ns (0.35 ns fast) needs hold buffers on the write data. More than 0.8 ns takes the lead
+# from the request paths into the macros. Each buffer ahead of a trunk delays its half of the branch by
+# about 0.1 ns, until the mean lead of that half falls below 0.8 ns.
+proc sram_leads {pins corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set leads {}
+  foreach pin $pins {
+    set name [[$pin getInst] getName]/A_CLK
+    set vertex [lindex [[lindex [get_pins $name] 0] vertices] 0]
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+    dict set leads $name [expr {$mean - $arrival}]
+  }
+  return $leads
+}
+
+foreach side {north south} {
+  set side_pins($side) {}
+}
+foreach pin $sram_clock_pins {
+  set leaf [[lindex [[$pin getNet] getITerms] 0] getInst]
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  set trunk_net_name [[[$leaf findITerm A] getNet] getName]
+  lappend side_pins([string map {clk_sram_ {}} $trunk_net_name]) $pin
+}
+
+foreach side {north south} {
+  for {set step 1} {$step <= 12} {incr step} {
+    set leads [dict values [sram_leads $side_pins($side) slow]]
+    set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    puts "SRAM branch $side: lead [format %.3f $lead] ns at the slow corner"
+    if {$lead < 0.8} break
+    set trunk [$block findInst clkbuf_sram_$side]
+    set input [[$trunk findITerm A] getNet]
+    set delayed [new_net clk_sram_${side}_delay$step]
+    lassign [$trunk getLocation] x y
+    add_buffer clkbuf_sram_${side}_delay$step sg13g2_buf_2 [expr {$x / 1000.0}] [expr {$y / 1000.0}] $input $delayed
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $delayed
+    estimate_parasitics -placement
+  }
+}
+
+# CLOCK ARRIVALS
+set out [open $summary a]
+foreach corner {slow fast} {
+  puts $out "clk mean register arrival, $corner: [format %.3f [mean_clock_arrival clk $corner]] ns"
+  dict for {name lead} [sram_leads $sram_clock_pins $corner] {
+    puts $out "  [format %-48s $name] lead [format %.3f $lead] ns"
+  }
+}
+close $out
+report_clock_skew >> $summary
+
+# REPAIR
+# scan_en and scan_mode are released for the electrical repair and for hold, as in placement: their nets are
+# buffered, and the shift paths into every scan input get their hold repair in the same pass.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.05 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# DETAILED PLACEMENT
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+report_design_area
+
+# TIMING
+estimate_parasitics -placement
+report_corners $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $summary
+
+write_db $::env(OUTPUT)

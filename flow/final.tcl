@@ -1,0 +1,53 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(INPUT)
+design_settings
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+file mkdir $reports
+set summary $reports/final_timing.rpt
+file delete $summary
+
+# FILL
+# Plain fill only: the kit's decap cells can break M1.b.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# SUPPLY CONNECTIONS
+# The same rules as the power grid stage, for the fill and every cell added since.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+# DATABASE
+# Written ahead of extraction, which drops the router's patches.
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+
+# PARASITICS
+set spef [file rootname $::env(OUTPUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# REPORTS
+report_corners $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $summary
+report_clock_skew >> $summary
+report_design_area
+
+set markers 0
+if {[file exists $reports/drt_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type} [read [open $reports/drt_drc.rpt]]]]
+}
+set out [open $summary a]
+puts $out "detailed route DRC markers: $markers"
+close $out

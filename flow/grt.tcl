@@ -1,0 +1,77 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(INPUT)
+design_settings
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+file mkdir $reports
+set summary $reports/grt_timing.rpt
+file delete $summary
+set congestion $reports/grt_congestion.rpt
+file delete $congestion
+
+# LAYER ADJUSTMENTS
+# Metal2 and Metal3 carry the pin access of every row, and Metal5 is the only signal layer over the
+# macros, with a fifth of its tracks under the grid's straps. Tighter Metal2 and Metal3 keep the
+# detailed router's pin access free. The tracks (0.48 um across, 0.42 um along the rows on Metal1 to
+# Metal5) were made at the floorplan.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# GLOBAL ROUTE
+# A congested result is kept so that its report and timing can be read, and the stage then fails: timing
+# repair and antenna repair on detoured routes would only mislead.
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set markers [llength [regexp -all -inline {violation type} [read $channel]]]
+  close $channel
+  return $markers
+}
+
+estimate_parasitics -global_routing
+report_corners $summary
+set markers [overflow_markers $congestion]
+if {$markers > 0} {
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
+  write_db $::env(OUTPUT).congested
+  error "global route left $markers overflow markers (see $congestion)"
+}
+
+# REPAIR
+# Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+report_corners $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $summary
+report_design_area
+
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow.
+set markers [overflow_markers $congestion]
+if {$markers > 0} {
+  write_db $::env(OUTPUT).congested
+  error "global route left $markers overflow markers after repair (see $congestion)"
+}
+write_db $::env(OUTPUT)
