@@ -5,8 +5,9 @@ The block is placed as two macro stacks flush with the west and east core
 edges and a middle column of the full core height between them. The west
 stack holds the five sample buffer SRAMs with the TX1 pair of the IR store on
 top, the east stack the four EQ store SRAMs with the TX2 pair on top. Logic
-fills the middle column, the regions beside and below the IR pairs, and the
-pin channels between facing macros. The flow's scripts find every macro and
+fills the middle column and the regions beside and below the IR pairs. The
+pin channels between facing macros hold only the cells that serve their
+SRAMs' pins. The flow's scripts find every macro and
 port by query, so a renamed instance keeps its place as long as it stays
 inside its unit.
 
@@ -43,8 +44,10 @@ is 59% above the first cut, and the outline must be settled at RTL freeze.
 Regions
 -------
 
-Sizes for the first-cut core. With a larger core the middle column widens,
-and the extra height goes to channel C and the NE region.
+Sizes for the core of the ``LANES`` = 24 netlist (2,180.64 x 1,557.36 um,
+estimated from the netlist). The first-cut core of 1,413.72 um is too low
+for the present stacks, which need 1,476 um with channel C at its 40 um
+minimum.
 
 .. list-table::
    :header-rows: 1
@@ -53,36 +56,45 @@ and the extra height goes to channel C and the NE region.
      - box (um from the core origin)
      - free mm2
    * - middle column
-     - x 784.48 to 1,195.04, full height
-     - 0.580
+     - x 784.48 to 1,396.16, full height
+     - 0.953
    * - NW, with channel C
      - x 0 to 367.84 above SB4, and x 367.84 to 784.48 between SB4 and IR1
-     - 0.149
+     - 0.205
    * - NE
-     - x 1,195.04 to 1,979.52 above EQ0, less the TX2 pair
-     - 0.307
+     - x 1,396.16 to 2,180.64 above EQ0, less the TX2 pair
+     - 0.362
    * - channels A, B (west), D, E (east)
-     - 784.48 x 50 each
-     - 0.157
+     - 784.48 x 81 each, capture cells and ties only
+     - 0.254
    * - IR channels
-     - 416.64 x 40 each
-     - 0.033
+     - 416.64 x 60 each, capture cells and ties only
+     - 0.050
    * - back-to-back gaps (no cells)
      - 784.48 x 10, three
      - 0.024
    * - total
      -
-     - 1.250
+     - 1.847
 
 Macros
 ------
 
 Stacks are built away from the core edge that they are flush with: the
 sample buffer and EQ store from the south, the IR pairs from the north.
-Facing pairs (R0 over MX) share a 50 um pin channel, or 40 um for an IR pair.
-Back-to-back macros keep a 10 um gap, which carries the grid and a hard
+Facing pairs (R0 over MX) share an 81 um pin channel, or 60 um for an IR
+pair. Back-to-back macros keep a 10 um gap, which carries the grid and a hard
 placement blockage. No macro is rotated, and every coordinate is a multiple
 of the 5 nm manufacturing grid.
+
+The channel heights come from the count of nets that leave a channel through
+its mouth (see Pin channels). An 81 um channel has about 230 horizontal
+tracks after the global-route adjustments: half of Metal3's 193, and 85% of
+Metal5's less the 27 under its straps. The heights are also chosen so that
+no macro edge lies under a Metal5 strap, which the floorplan script checks.
+That check was seen to fail with 80 um channels, where the south edge of SB4
+falls at 945.36 um. In the placement below, 180 to 308 nets leave a channel
+(A 180, B 229, E 232, D 308), so channel D is over its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +106,19 @@ of the 5 nm manufacturing grid.
    * - SB0 to SB4 (``u_sample_buffer``)
      - MX, R0, MX, R0, MX
      - 0
-     - 0, 241.34, 442.68, 684.02, 885.36
+     - 0, 272.34, 473.68, 746.02, 947.36
    * - IR0, IR1 (``u_ir_store``, TX1)
      - R0, MX
      - 367.84
-     - H - 118.78, H - 277.56
+     - H - 118.78, H - 297.56
    * - EQ3 to EQ0 (``u_eq_store``)
      - MX, R0, MX, MX
      - W - 784.48
-     - 0, 241.34, 442.68, 684.02
+     - 0, 272.34, 473.68, 746.02
    * - IR2, IR3 (``u_ir_store``, TX2)
      - R0, MX
      - W - 784.48
-     - H - 118.78, H - 277.56
+     - H - 118.78, H - 297.56
 
 W and H are the core width and height. The units are found by the instance
 names of ``sample_buffer``, ``ir_store`` and ``eq_store`` in the top RTL, and
@@ -118,6 +130,32 @@ Every macro has a 2 um halo in which rows are cut. Each pin channel of less
 than 100 um has a soft placement blockage 40 um deep at its mouth on the
 middle column. Channel C becomes part of the NW region once it is that
 tall.
+
+Pin channels
+------------
+
+The global router gives an SRAM no capacity on any signal layer. With
+Metal5 as the top routing layer it removes Metal5 over the macros as well as
+Metal2 to Metal4, so nothing is routed over a stack (Metal5 has 541,506
+resources with the macros and 1,143,344 when Metal5 lies above the top
+routing layer, on the same placement). Each pin channel is then a dead end
+that opens only into the middle column, and a net with pins on both sides of
+a macro is routed across it as overflow.
+
+Global placement keeps every cell out of the channels by hard blockages,
+which are removed after it. The cells are sorted as follows:
+
+- A cell on a pin net (at most 16 pins) of the macros that face one channel
+  is a capture cell. After global placement it moves into its channel, to the
+  mean position of its SRAM pins but clear of the mouth's soft blockage, and
+  detailed placement legalizes it there. The tie repair puts each new tie
+  beside its SRAM pin, inside the channel.
+- A cell on the pin nets of two channels, or of a channel and a macro that
+  faces a logic region (SB4 or EQ0), stays outside. Channel D serves only
+  EQ1, since EQ0 turns its back to it.
+
+Nothing keeps later cells out of the channels: repair buffers and
+legalization can put a few there.
 
 Pins
 ----
@@ -239,9 +277,10 @@ databases are made by hand in a scratch folder and are not kept.
 Placed results
 --------------
 
-The first placement of the netlist synthesized with ``LANES`` = 32, through
-the stages from floorplan to detailed placement, timed at the slow corner with
-``constraints/func.sdc``, ideal clocks and placement parasitics:
+The placement of the netlist synthesized with ``LANES`` = 24, through the
+stages from floorplan to detailed placement, timed at the slow corner with
+``constraints/func.sdc``, ideal clocks and placement parasitics (run f1 in
+the run records):
 
 .. list-table::
    :header-rows: 1
@@ -249,27 +288,27 @@ the stages from floorplan to detailed placement, timed at the slow corner with
    * - figure
      - value
    * - core
-     - 2,226.72 x 1,591.38 um (estimated from the netlist)
+     - 2,180.64 x 1,557.36 um (estimated from the netlist)
    * - utilization after detailed placement
-     - 53.8%
+     - 54.2%
    * - scan flops, chains
-     - 7,046 in 7 x 990 or 991 (``clk``) and 113 (``hclk``)
+     - 6,553 in 7 x 920 or 921 (``clk``) and 112 (``hclk``)
    * - spares
-     - 210 clusters, 2.70% of cell area, every cell within 125 um of each kind
+     - 2.68% of cell area, every cell within 106 um of each kind
+   * - capture cells moved into the channels
+     - 523
    * - fullest channel mouth
-     - 25%
+     - 18%
    * - WNS, TNS (setup)
-     - -3.074 ns, -215.8 ns
+     - -0.246 ns, -0.246 ns
 
-The worst paths end on ``scan_out`` ports, whose 9 ns output delay exceeds
-the 8.333 ns core period in the functional mode, and on the tail canceller's
-write data behind a chain of fanout buffers from ``u_ingest.locked_reg``.
-Timing repair comes after the clock tree and is not part of these stages.
+A trial global route of this placement, with the routing flow's layer
+adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5) and
+30 congestion iterations, ended with 4,894 overflows, against 31,074 before
+the channels were kept for the capture cells. Two thirds of the rest lie
+over SB4, EQ0 and EQ1, on the sample buffer's write data, the EQ store's read
+data and unnamed logic and repair nets.
 
-A global route of this placement, with layer adjustments of 0.65 on Metal2,
-0.5 on Metal3 and 0.15 on Metal4 and Metal5, ended with 23,813 overflows.
-Of these 93% lie over the macro stacks, most of them vertical, about 1,250
-in the channels and 120 in the middle column. Logic that the placer puts in
-the channels and the NW and NE regions is wired north to south across the
-stacks instead of through the middle column. Keeping the channels to the
-stores' own capture logic is the next floorplan step, and it is not done.
+The first placement with ``LANES`` = 32 (run p1) had a core of
+2,226.72 x 1,591.38 um, 53.8% utilization and a WNS of -3.074 ns, and its
+global route ended with 23,813 overflows, 93% of them over the stacks.

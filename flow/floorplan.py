@@ -127,8 +127,11 @@ if len(macros) != 13:
 
 # STACKS
 # Entries run away from the core edge named first: a macro with its orientation, or a named gap in um.
-pin_channel = 50.0
-ir_channel = 40.0
+# Nothing is routed over an SRAM, so every net of a pin channel leaves through its mouth on the middle
+# column. A channel's height is set by that count (an 81 um channel has about 230 horizontal tracks) and
+# by the Metal5 straps, which no macro edge may fall under.
+pin_channel = 81.0
+ir_channel = 60.0
 back_to_back = 10.0
 min_region = 40.0
 halo = 2.0
@@ -173,6 +176,18 @@ for inst in placed:
     box = inst.getBBox()
     if any(value % 5 for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())):
         fail(f"{inst.getName()} off the manufacturing grid")
+
+# The power grid's Metal5 straps lie over the row boundaries 2 and 3 of every eighth row. A macro edge under
+# a strap would leave the strap's vias to the macro's Metal4 pins half off their pins.
+strap_pitch = 8 * row_height
+strap_half_width = 0.8
+for inst in placed:
+    bottom, top = (inst.getBBox().yMin() - core_box.yMin()) / dbu, (inst.getBBox().yMax() - core_box.yMin()) / dbu
+    for edge in (bottom, top):
+        for boundary in (2 * row_height, 3 * row_height):
+            offset = (edge - boundary + strap_pitch / 2) % strap_pitch - strap_pitch / 2
+            if abs(offset) < strap_half_width:
+                fail(f"{inst.getName()} has an edge at y {edge:.2f} um under a Metal5 strap")
 
 
 def macro_box(inst):

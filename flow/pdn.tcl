@@ -14,8 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Row 0 is R0, so the rails at even row boundaries are VSS and at odd ones VDD. Each Metal5 pair sits
-# over one VSS and the VDD rail above it, every eighth row boundary from the second. With this start no
-# strap straddles a macro edge of the first-cut floorplan, where its vias to the Metal4 pins would fail.
+# over one VSS and the VDD rail above it, every eighth row boundary from the second. The floorplan places
+# no macro edge under a strap, where its vias to the Metal4 pins would fail.
 set row_height 3.78
 set strap_width 1.6
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

@@ -49,7 +49,7 @@ own reports at the slow corner unless the column says otherwise. A record
      - about 999,000
      - p2_p3_lanes24_placement.rst
    * - p3_scan_gates
-     - this landing
+     - 6679389
      - detailed placement
      - -0.278
      - -0.334
@@ -58,3 +58,43 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 999,300 (54.1%)
      - p2_p3_lanes24_placement.rst
+   * - r1_cts_grt
+     - a0cc8a7 (p2 placement)
+     - global route, overflow
+     - -2.550 after the tree (scan ports), +0.04 functional
+     - -30.97
+     - -0.109 (fast)
+     - 28,640
+     - 
+     - 2,725,568 with macros
+     - r1_r3_clock_tree_global_route.rst
+   * - r2_cts_grt
+     - e3f500f (placement after p3)
+     - global route, overflow
+     - -0.103 after the tree
+     - -0.408
+     - -0.037 (fast)
+     - 12,951 (two iterations)
+     - 
+     - 2,647,070 with macros
+     - r1_r3_clock_tree_global_route.rst
+   * - f1_congestion
+     - 6679389
+     - detailed placement, trial global route
+     - -0.246
+     - -0.246
+     - not run
+     - 4,894 (trial, 30 iterations)
+     - 
+     - 2,550,383 with macros (54.2%)
+     - f1_congestion.rst
+   * - r3_cts_grt
+     - e3f500f (working-tree floorplan)
+     - global route, overflow
+     - +0.065 after the tree, -4.22 at global route
+     - 0.000 after the tree
+     - -0.005 (fast)
+     - 7,228
+     - 
+     - 2,648,966 with macros
+     - r1_r3_clock_tree_global_route.rst

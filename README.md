@@ -13,8 +13,9 @@ file.
 ![placed layout](doc/layout_small.png)
 
 The design is **not signed off**. The RTL, the testbench, constraints and the
-flow through detailed placement are in place; clock tree, routing, GDS and the
-full sign-off run are open (see below and `signoff/pending`).
+flow through the clock tree are in place. Global routing still overflows
+(4,894 on the trial route of run f1), so detailed routing, GDS and the full
+sign-off run are open (see below and `signoff/pending`).
 
 ## Targets and measured results
 
@@ -22,12 +23,15 @@ full sign-off run are open (see below and `signoff/pending`).
 |---|---|---|---|
 | throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | bench `workload`, LANES 24 |
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.278 ns, TNS -0.334 ns (ideal clocks, placement parasitics) | runs/p3 |
-| placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.278 ns | runs/p3 |
-| utilization, routed | 56% | 54.1% placed (routing not done) | runs/p3 |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
+| placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
+| utilization, routed | 56% | 54.2% placed (routing not done) | runs/f1 |
 | outline | 1.4:1 | core 2,180.64 x 1,557.36 um (1.400), not frozen | runs/p3 |
 | spare cells | 2 to 3% of cell area, within 150 um | 2.69%, 131 um | runs/p3 |
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
+| clock tree, slow / fast | setup and hold met | setup +0.065 ns slow, hold -0.005 ns fast, after the tree (placement parasitics) | runs/r3 |
+| SRAM clock lead | about 0.5 to 0.8 ns | 0.69 to 0.78 ns slow | runs/r3 |
+| global route | no overflow | 4,894 (trial route after the channel fix) | runs/f1 |
 | static IR drop | 3% per rail | not measured | open |
 | setup and hold, every mode and corner | no violation | not run (no routed database) | open |
 | DRC, LVS, antennas | clean | not run | open |
@@ -44,16 +48,17 @@ and its tests, the full RTL, the self-checking testbench (twelve runs, all
 passing under `signoff run ... --only lock,design,bench`; mutants 27 of 30
 and 19 of 20 in control logic; 99.4% of lines and 97.3% of branches
 covered), constraints for
-`func` and `shift`, and the flow from synthesis through scan stitching and
-detailed placement with the floorplan check.
+`func` and `shift`, and the flow from synthesis through scan stitching,
+detailed placement and the clock tree, with the floorplan check.
 
 Open, each with its figure in `signoff/pending`:
 
-- clock tree, global and detailed routing, fill and GDS; every layout, timing
-  and deck check of sign-off therefore has nothing to read yet;
-- a trial global route of the first placement overflowed (23,813, mostly
-  north-south over the macro stacks), so the pin channels must be kept for
-  the stores' capture logic before routing;
+- routing: the global router gives the SRAMs no capacity on any signal
+  layer, Metal5 included, so each pin channel opens only into the middle
+  column. Taller channels kept for the stores' capture logic took the
+  overflow from 31,074 to 4,894 (run f1); the rest lies over SB4, EQ0 and
+  EQ1. Detailed routing, fill and GDS have not run, so every layout, timing
+  and deck check of sign-off has nothing to read yet;
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - RTL freeze, the outline, and the A1 stepping.
