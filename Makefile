@@ -6,7 +6,8 @@ export THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan scan pdn gplace spares stitch dplace early signoff \
+.PHONY: all synth cells floorplan scan pdn gplace spares stitch mouths dplace early signoff signoff-a0 \
+        signoff-scan signoff-floorplan \
         ci ci-tests ci-bench ci-flow ci-early ci-floorplan four-state scan-shift clean FORCE
 
 PYTHON  ?= python3
@@ -57,7 +58,7 @@ openroad = openroad -no_init -no_splash -exit -threads $(THREADS) $(if $(filter 
 
 define physical_stage
 $(B)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) $(3) $$(PHYSICAL_INPUTS),,$(B)/$(1).odb)
+	$$(call stamp,$(2) $(3) $(4) $$(PHYSICAL_INPUTS),,$(B)/$(1).odb)
 
 $(B)/$(1).odb: $(B)/$(1).stamp
 	INPUT=$(2) OUTPUT=$$@ $$(call openroad,$(3)) < /dev/null 2>&1 | tee $(B)/$(1).log
@@ -71,7 +72,8 @@ $(eval $(call physical_stage,4_pdn,$(B)/3_scan.odb,flow/pdn.tcl))
 $(eval $(call physical_stage,5_gplace,$(B)/4_pdn.odb,flow/gplace.tcl))
 $(eval $(call physical_stage,6_spares,$(B)/5_gplace.odb,flow/spares.py))
 $(eval $(call physical_stage,7_stitch,$(B)/6_spares.odb,flow/scan_stitch.py))
-$(eval $(call physical_stage,8_dplace,$(B)/7_stitch.odb,flow/dplace.tcl))
+$(eval $(call physical_stage,8_mouths,$(B)/7_stitch.odb,flow/mouths.py))
+$(eval $(call physical_stage,9_dplace,$(B)/8_mouths.odb,flow/dplace.tcl,flow/repair.tcl))
 
 floorplan: $(B)/2_floorplan.odb
 scan: $(B)/3_scan.odb
@@ -79,12 +81,13 @@ pdn: $(B)/4_pdn.odb
 gplace: $(B)/5_gplace.odb
 spares: $(B)/6_spares.odb
 stitch: $(B)/7_stitch.odb
-dplace: $(B)/8_dplace.odb
+mouths: $(B)/8_mouths.odb
+dplace: $(B)/9_dplace.odb
 
 # ROUTING STAGES
 # From the clock tree on, each stage times the slow and the fast corner, set up in flow/corners.tcl.
 .PHONY: cts grt drt final gds
-ROUTE_INPUTS  = flow/corners.tcl $(PHYSICAL_INPUTS)
+ROUTE_INPUTS  = flow/corners.tcl flow/repair.tcl $(PHYSICAL_INPUTS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define route_stage
@@ -97,10 +100,11 @@ $(B)/$(1).odb: $(B)/$(1).stamp
 	@cp $$< $$@.hash
 endef
 
-$(eval $(call route_stage,9_cts,$(B)/8_dplace.odb,flow/cts.tcl))
-$(eval $(call route_stage,10_grt,$(B)/9_cts.odb,flow/grt.tcl))
-$(eval $(call route_stage,11_drt,$(B)/10_grt.odb,flow/drt.tcl))
-$(eval $(call route_stage,final,$(B)/11_drt.odb,flow/final.tcl))
+$(eval $(call route_stage,10_cts,$(B)/9_dplace.odb,flow/cts.tcl))
+$(eval $(call route_stage,11_mouths,$(B)/10_cts.odb,flow/mouths.py))
+$(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl))
+$(eval $(call route_stage,13_drt,$(B)/12_grt.odb,flow/drt.tcl))
+$(eval $(call route_stage,final,$(B)/13_drt.odb,flow/final.tcl))
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
 $(B)/final_gds.stamp: $(B)/final.odb FORCE
@@ -111,18 +115,45 @@ $(B)/final.gds: $(B)/final_gds.stamp
 	@test -s $@ || { echo "flow/gds.py wrote no $@"; exit 1; }
 	@cp $< $@.hash
 
-cts: $(B)/9_cts.odb
-grt: $(B)/10_grt.odb
-drt: $(B)/11_drt.odb
+cts: $(B)/10_cts.odb
+grt: $(B)/12_grt.odb
+drt: $(B)/13_drt.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
+
+include flow/views.mk
 
 # SIGN-OFF
 early: $(B)/5_gplace.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-signoff: $(B)/final.odb $(B)/final.gds
+# The whole sign-off: the command on A0, the own checks on the final database, and the A1 stepping.
+# Every step runs, and the target fails when any of them failed.
+SIGNOFF_STEPS = signoff-a0 views four-state signoff-scan signoff-floorplan a1-eco a1-xor a1-xor-fault a1-signoff
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-a0: $(B)/final.odb $(B)/final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+signoff-scan: $(B)/final.odb
+	$(PYTHON) scripts/scan_shift.py --db $(B)/final.odb
+
+signoff-floorplan: $(B)/final.odb
+	INPUT=$(B)/final.odb $(call openroad,flow/check_floorplan.py) < /dev/null
+
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails when any of them failed.
@@ -162,7 +193,7 @@ ci-floorplan:
 four-state:
 	$(PYTHON) scripts/four_state.py
 
-SCAN_DB ?= $(B)/8_dplace.odb
+SCAN_DB ?= $(B)/9_dplace.odb
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --db $(SCAN_DB)
 

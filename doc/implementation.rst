@@ -134,13 +134,18 @@ tall.
 Pin channels
 ------------
 
-The global router gives an SRAM no capacity on any signal layer. With
-Metal5 as the top routing layer it removes Metal5 over the macros as well as
-Metal2 to Metal4, so nothing is routed over a stack (Metal5 has 541,506
-resources with the macros and 1,143,344 when Metal5 lies above the top
-routing layer, on the same placement). Each pin channel is then a dead end
-that opens only into the middle column, and a net with pins on both sides of
-a macro is routed across it as overflow.
+The SRAMs block Metal1 to Metal4, and Metal5 runs east to west, so no net
+can cross a stack from north to south. Each pin channel is a dead end that
+opens into the middle column, and two pins in different channels of one
+stack are joined only out of one channel's mouth, along the column and into
+the other's.
+
+With Metal5 as its top layer, the global router also takes Metal5 away over
+the macros (541,445 Metal5 resources, against 833,878 with a layer above
+it). The global route stage therefore gives the router TopMetal1 with no
+capacity. Metal5 then carries routes over the macros, no guide lands on
+TopMetal1 (the stage fails if one does), and detailed routing stops at
+Metal5.
 
 Global placement keeps every cell out of the channels by hard blockages,
 which are removed after it. The cells are sorted as follows:
@@ -153,6 +158,18 @@ which are removed after it. The cells are sorted as follows:
 - A cell on the pin nets of two channels, or of a channel and a macro that
   faces a logic region (SB4 or EQ0), stays outside. Channel D serves only
   EQ1, since EQ0 turns its back to it.
+
+The shared buses of both stores (write data, address, read data) still have
+pins in several channels of one stack. Placement and the router's Steiner
+trees draw such a net straight across the macros between them, and these
+nets left most of the overflow of the first global routes. After stitching,
+``flow/mouths.py`` gives each such net a buffer at the mouth of every
+channel that it enters other than its driver's. The driver's net then runs
+along the middle column and each channel's pins hang on their own buffer.
+The bands are the gaps between the macros that reach the column, as wide as
+the macros on either side. The regions beside the IR pairs belong to no
+band, since they are open to their surroundings. On the placement of run m1
+this gave 354 buffers on 171 nets.
 
 Nothing keeps later cells out of the channels: repair buffers and
 legalization can put a few there.
@@ -252,7 +269,7 @@ for each miss. It holds:
   edge closer than 20 um, at least 40 um of channel in front of their pins
   and 10 um behind them;
 - no macro in the middle column;
-- no row in a halo or hard blockage, and from ``8_dplace`` on no cell either;
+- no row in a halo or hard blockage, and from ``8_mouths`` on no cell either;
 - six or seven channels open into the middle column, each with one soft
   blockage at its mouth that is at most 30% filled;
 - every port on its edge, stretch and layer, never beside a macro, and the

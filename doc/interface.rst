@@ -182,7 +182,8 @@ register has reads zero and ignores writes. Addresses are byte addresses;
      - CTRL
      - RW
      - 0x0
-     - [0] TX2_NEG: TX2 sign is -1; [1] ONE_ITER: one cancellation iteration instead of two
+     - [0] TX2_NEG: TX2 sign is -1 (in A1, on frames with an even number;
+       see "Revision A1"); [1] ONE_ITER: one cancellation iteration instead of two
    * - 0x008
      - FLOOR
      - RW
@@ -199,7 +200,8 @@ register has reads zero and ignores writes. Addresses are byte addresses;
      - 0x0
      - [15:0] FRAMES: frames sent to the demapper, modulo 2^16;
        [16] HOLD: ingest refused a sample; [17] SOF_LOST: a frame start came
-       early, late or not at all; [18] FLOOR_SEEN: reads 0 in revision A0
+       early, late or not at all; [18] FLOOR_SEEN: a subcarrier's \|H\|^2 was
+       below the floor (A1; reads 0 in A0)
    * - 0x014
      - IRQ_EN
      - RW
@@ -209,6 +211,34 @@ register has reads zero and ignores writes. Addresses are byte addresses;
 A write to STATUS, whatever its data, clears HOLD, SOF_LOST and FLOOR_SEEN.
 ``ahb_irq`` is ``(HOLD & IRQ_EN[0]) | (SOF_LOST & IRQ_EN[1])`` as the
 register file sees them.
+
+Revision A1
+-----------
+
+The A1 stepping changes two things that are seen at the registers. Ports,
+addresses, reset values and timing stay as in A0.
+
+- TX2 sign. A frame's number counts from 0 at the frame start that the
+  block locked to (see "Frame starts and the release point") and restarts
+  at every lock. In A1, frames with an even number take TX2's sign from
+  TX2_NEG as in A0, and frames with an odd number take the opposite sign.
+  A frame's sign is fixed when its context is latched, as every other
+  setting is, and pass C for frame N+1 uses frame N+1's sign. After a core
+  reset the count restarts, so software that tracks the network's
+  alternation must set TX2_NEG again for the sign of the first frame after
+  the new lock.
+- FLOOR_SEEN. The bit is set when a subcarrier with ``HI^2 + HQ^2 <
+  FLOOR * 256`` (FLOOR of that frame's context) passes the equalizer's
+  floor stage, which is the same event that forces its CSI to 0. It
+  crosses to ``hclk`` through its own two-flop synchronizer, so a STATUS
+  read whose address phase ends three or more ``hclk`` cycles after that
+  subcarrier's word is first offered on ``dm_`` reads it set. It stays set
+  until a STATUS write, a ``rst_n`` or an ``ahb_hresetn``. It reads clear
+  from the first read after a STATUS write, as HOLD and SOF_LOST do, and a
+  subcarrier below the floor in the cycle in which the core takes the
+  clear wins. The equalizer holds its last floor comparison while it
+  idles, and that held value never sets the bit again. FLOOR_SEEN has no
+  interrupt enable.
 
 Streams and arbitration
 -----------------------
@@ -450,8 +480,8 @@ is registered at the end of the address phase.
        next context that is latched; the registers keep their values
    * - ``ahb_hresetn`` alone
      - the registers return to their defaults, which are then sent to the
-       core; HOLD and SOF_LOST are cleared in the core too, and FRAMES reads
-       0 until the next snapshot arrives
+       core; HOLD, SOF_LOST and FLOOR_SEEN are cleared in the core too, and
+       FRAMES reads 0 until the next snapshot arrives
    * - both resets together, in either order
      - the core runs on the defaults after both are released
 

@@ -38,7 +38,7 @@ port_groups = [                         # pattern, side, part of the edge
 filler = re.compile(r"sg13g2_(fill|decap)_")
 
 # STAGE
-# Spares exist from 6_spares, chains from 7_stitch and legal cells from 8_dplace on; a database without a
+# Spares exist from 6_spares, chains from 7_stitch and legal cells from 8_mouths on; a database without a
 # stage number is judged fully.
 stage_match = re.match(r"(\d+)_", os.path.basename(source))
 stage = int(stage_match.group(1)) if stage_match else 99

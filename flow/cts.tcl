@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 read_constraints
@@ -204,6 +205,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.05 -verbose
+remove_buffer_chains
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05 -verbose

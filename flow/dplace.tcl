@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 set reports $::env(REPORTS)
@@ -22,6 +23,9 @@ detailed_placement
 
 # SETUP REPAIR
 # Placed timing is judged against the functional mode at the slow corner; the tree is still ideal.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 5
+remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 5
 

@@ -9,16 +9,16 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Signal routing stays on Metal1 to Metal5. The thread count is pinned by set_thread_count.
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Signal routing stays on Metal1 to Metal5. This build of the router takes its layers from
+# set_routing_layers only (DRT-0509). The thread count is pinned by set_thread_count.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
 # Each repair that adds diodes costs another detailed route, so at most three rounds are run.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $reports/drt_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/drt_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/drt_antennas.rpt
 

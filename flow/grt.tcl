@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 set ::clock_tree_built 1
@@ -19,6 +20,21 @@ file delete $congestion
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# With Metal5 as its top layer the global router also takes Metal5 away over the macros (541,445 Metal5
+# resources against 833,878 with a layer above it). TopMetal1 is therefore given to it with no capacity,
+# which keeps Metal5 over the macros. No guide may land on TopMetal1, which is checked below, and detailed
+# routing stops at Metal5.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_global_routing_layer_adjustment TopMetal1 1.0
+
+proc top_metal_guides {file} {
+  write_guides $file
+  set channel [open $file]
+  set count [llength [regexp -all -inline {TopMetal1} [read $channel]]]
+  close $channel
+  return $count
+}
 
 # GLOBAL ROUTE
 # A congested result is kept so that its report and timing can be read, and the stage then fails: timing
@@ -48,6 +64,9 @@ if {$markers > 0} {
 # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -verbose
+remove_buffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -68,10 +87,15 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> $summary
 report_design_area
 
 # OVERFLOW
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow and with nothing on TopMetal1.
 set markers [overflow_markers $congestion]
 if {$markers > 0} {
   write_db $::env(OUTPUT).congested
   error "global route left $markers overflow markers after repair (see $congestion)"
+}
+set top_guides [top_metal_guides $reports/grt.guide]
+if {$top_guides > 0} {
+  write_db $::env(OUTPUT).congested
+  error "global route put $top_guides guides on TopMetal1"
 }
 write_db $::env(OUTPUT)

@@ -29,6 +29,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the eight chains are stitched by location after global placement; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+         "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "zero wait states and the OKAY response always; FLOOR_SEEN (STATUS bit 18) reads 0 in A0, no register has a field in the other read data bits, and ID reads 0 in them"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "fft_in_last",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "byte address bits and the size are ignored (every access is a word access), only htrans[1] tells a transfer from idle, no register has a writable bit above 15, and the block counts the engine's words instead of reading fft_in_last"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
