@@ -92,7 +92,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define route_stage
 $(B)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) $(3) $$(ROUTE_INPUTS),,$(B)/$(1).odb)
+	$$(call stamp,$(2) $(3) $$(ROUTE_INPUTS),$(4),$(B)/$(1).odb)
 
 $(B)/$(1).odb: $(B)/$(1).stamp
 	INPUT=$(2) OUTPUT=$$@ $$(call openroad,$(3)) < /dev/null 2>&1 | tee $(B)/$(1).log
@@ -102,7 +102,10 @@ endef
 
 $(eval $(call route_stage,10_cts,$(B)/9_dplace.odb,flow/cts.tcl))
 $(eval $(call route_stage,11_mouths,$(B)/10_cts.odb,flow/mouths.py))
-$(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl))
+# ALLOW_OVERFLOW=1 lets a congested global route go on to detailed routing (a first pass's figures).
+ALLOW_OVERFLOW ?= 0
+export ALLOW_OVERFLOW
+$(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)))
 $(eval $(call route_stage,13_drt,$(B)/12_grt.odb,flow/drt.tcl))
 $(eval $(call route_stage,final,$(B)/13_drt.odb,flow/final.tcl))
 

@@ -60,13 +60,13 @@ minimum.
      - 0.953
    * - NW, with channel C
      - x 0 to 367.84 above SB4, and x 367.84 to 784.48 between SB4 and IR1
-     - 0.205
+     - 0.189
    * - NE
      - x 1,396.16 to 2,180.64 above EQ0, less the TX2 pair
-     - 0.362
+     - 0.336
    * - channels A, B (west), D, E (east)
-     - 784.48 x 81 each, capture cells and ties only
-     - 0.254
+     - 784.48 x 91 (west) and 784.48 x 97.5 (east), capture cells and ties only
+     - 0.296
    * - IR channels
      - 416.64 x 60 each, capture cells and ties only
      - 0.050
@@ -75,26 +75,29 @@ minimum.
      - 0.024
    * - total
      -
-     - 1.847
+     - 1.848
 
 Macros
 ------
 
 Stacks are built away from the core edge that they are flush with: the
 sample buffer and EQ store from the south, the IR pairs from the north.
-Facing pairs (R0 over MX) share an 81 um pin channel, or 60 um for an IR
+Facing pairs (R0 over MX) share a pin channel (91 um in the west stack, 97.5 um in the east), or 60 um for an IR
 pair. Back-to-back macros keep a 10 um gap, which carries the grid and a hard
 placement blockage. No macro is rotated, and every coordinate is a multiple
 of the 5 nm manufacturing grid.
 
 The channel heights come from the count of nets that leave a channel through
-its mouth (see Pin channels). An 81 um channel has about 230 horizontal
-tracks after the global-route adjustments: half of Metal3's 193, and 85% of
-Metal5's less the 27 under its straps. The heights are also chosen so that
-no macro edge lies under a Metal5 strap, which the floorplan script checks.
-That check was seen to fail with 80 um channels, where the south edge of SB4
-falls at 945.36 um. In the placement below, 180 to 308 nets leave a channel
-(A 180, B 229, E 232, D 308), so channel D is over its estimate.
+its mouth (see Pin channels). After the clock tree of run m3, with 81 um
+channels, 176, 290, 230 and 335 nets left channels A, B, E and D. With
+Metal3 at 50% of its tracks in the global route, a channel had about 2.9
+east-west tracks per um (Metal3's 2.38 halved, and 85% of Metal5's less the
+5 tracks under each strap), so about 230. Metal3 now keeps 70% (3.4 tracks
+per um), the east channels are 97.5 um (about 330 tracks) and the west ones
+91 um (about 310), the most that leaves channel C 100 um. The heights are
+also chosen so that no macro edge lies under a Metal5 strap, which the
+floorplan script checks. That check was seen to fail with 80 um channels,
+where the south edge of SB4 falls at 945.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +109,7 @@ falls at 945.36 um. In the placement below, 180 to 308 nets leave a channel
    * - SB0 to SB4 (``u_sample_buffer``)
      - MX, R0, MX, R0, MX
      - 0
-     - 0, 272.34, 473.68, 746.02, 947.36
+     - 0, 282.34, 483.68, 766.02, 967.36
    * - IR0, IR1 (``u_ir_store``, TX1)
      - R0, MX
      - 367.84
@@ -114,7 +117,7 @@ falls at 945.36 um. In the placement below, 180 to 308 nets leave a channel
    * - EQ3 to EQ0 (``u_eq_store``)
      - MX, R0, MX, MX
      - W - 784.48
-     - 0, 272.34, 473.68, 746.02
+     - 0, 288.84, 490.18, 779.02
    * - IR2, IR3 (``u_ir_store``, TX2)
      - R0, MX
      - W - 784.48

@@ -12,7 +12,8 @@ if {![grt::have_routes]} {
 # Signal routing stays on Metal1 to Metal5. This build of the router takes its layers from
 # set_routing_layers only (DRT-0509). The thread count is pinned by set_thread_count.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1
+# A congested first pass would spend hours on its last few markers, so the router stops after 30 rounds.
+detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 
 # ANTENNAS
 # Each repair that adds diodes costs another detailed route, so at most three rounds are run.

@@ -127,10 +127,12 @@ if len(macros) != 13:
 
 # STACKS
 # Entries run away from the core edge named first: a macro with its orientation, or a named gap in um.
-# Nothing is routed over an SRAM, so every net of a pin channel leaves through its mouth on the middle
-# column. A channel's height is set by that count (an 81 um channel has about 230 horizontal tracks) and
-# by the Metal5 straps, which no macro edge may fall under.
-pin_channel = 81.0
+# No net can cross a stack north to south, so every net of a pin channel leaves through its mouth on the
+# middle column. A channel's height is set by that count and by the Metal5 straps, which no macro edge may
+# fall under. After the clock tree 290 nets left channel B and 335 channel D, against about 20 horizontal
+# tracks in each 7.2 um of channel. The west channels stop at 91 um, which leaves channel C 101 um.
+west_channel = 91.0
+east_channel = 97.5
 ir_channel = 60.0
 back_to_back = 10.0
 min_region = 40.0
@@ -144,12 +146,12 @@ middle_left = big_width
 middle_right = core_width - big_width
 
 stacks = [
-    ("south", 0.0, [(sample_buffer[0], "MX"), ("A", pin_channel), (sample_buffer[1], "R0"), ("", back_to_back),
-                    (sample_buffer[2], "MX"), ("B", pin_channel), (sample_buffer[3], "R0"), ("", back_to_back),
+    ("south", 0.0, [(sample_buffer[0], "MX"), ("A", west_channel), (sample_buffer[1], "R0"), ("", back_to_back),
+                    (sample_buffer[2], "MX"), ("B", west_channel), (sample_buffer[3], "R0"), ("", back_to_back),
                     (sample_buffer[4], "MX")]),
     ("north", middle_left - small_width, [(ir_store[0], "R0"), ("IR west", ir_channel), (ir_store[1], "MX")]),
-    ("south", middle_right, [(eq_store[3], "MX"), ("E", pin_channel), (eq_store[2], "R0"), ("", back_to_back),
-                             (eq_store[1], "MX"), ("D", pin_channel), (eq_store[0], "MX")]),
+    ("south", middle_right, [(eq_store[3], "MX"), ("E", east_channel), (eq_store[2], "R0"), ("", back_to_back),
+                             (eq_store[1], "MX"), ("D", east_channel), (eq_store[0], "MX")]),
     ("north", middle_right, [(ir_store[2], "R0"), ("IR east", ir_channel), (ir_store[3], "MX")]),
 ]
 

@@ -14,11 +14,13 @@ file delete $congestion
 
 # LAYER ADJUSTMENTS
 # Metal2 and Metal3 carry the pin access of every row, and Metal5 is the only signal layer over the
-# macros, with a fifth of its tracks under the grid's straps. Tighter Metal2 and Metal3 keep the
-# detailed router's pin access free. The tracks (0.48 um across, 0.42 um along the rows on Metal1 to
+# macros, with a fifth of its tracks under the grid's straps. A tighter Metal2 keeps the detailed router's
+# pin access free. Metal3 is the pin channels' main east-west layer, where the capture cells need little
+# pin access, so it keeps 70% of its tracks (region adjustments would serve better, but this router's
+# resource count overflows with them). The tracks (0.48 um across, 0.42 um along the rows on Metal1 to
 # Metal5) were made at the floorplan.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # With Metal5 as its top layer the global router also takes Metal5 away over the macros (541,445 Metal5
@@ -37,8 +39,9 @@ proc top_metal_guides {file} {
 }
 
 # GLOBAL ROUTE
-# A congested result is kept so that its report and timing can be read, and the stage then fails: timing
-# repair and antenna repair on detoured routes would only mislead.
+# A congested result is kept so that its report and timing can be read, and the stage then fails. With
+# ALLOW_OVERFLOW=1 it goes on, so that a first pass reaches a routed database with every miss known, but
+# without timing repair, which on detoured routes would only mislead.
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 
 proc overflow_markers {file} {
@@ -51,27 +54,31 @@ proc overflow_markers {file} {
   return $markers
 }
 
+set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) == 1}]
 estimate_parasitics -global_routing
 report_corners $summary
 set markers [overflow_markers $congestion]
 if {$markers > 0} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
   write_db $::env(OUTPUT).congested
-  error "global route left $markers overflow markers (see $congestion)"
+  if {!$allow_overflow} {
+    error "global route left $markers overflow markers (see $congestion)"
+  }
+  puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on without timing repair"
+} else {
+  # REPAIR
+  # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0 -verbose
+  remove_buffer_chains
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -verbose
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
 }
-
-# REPAIR
-# Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -verbose
-remove_buffer_chains
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -verbose
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
@@ -89,7 +96,7 @@ report_design_area
 # OVERFLOW
 # Detailed routing starts only from a global route without overflow and with nothing on TopMetal1.
 set markers [overflow_markers $congestion]
-if {$markers > 0} {
+if {$markers > 0 && !$allow_overflow} {
   write_db $::env(OUTPUT).congested
   error "global route left $markers overflow markers after repair (see $congestion)"
 }

@@ -98,3 +98,53 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 2,648,966 with macros
      - r1_r3_clock_tree_global_route.rst
+   * - m1_mouths
+     - 7c6c511 (working tree)
+     - clock tree, trial global route of the placement
+     - -1.605 after the tree
+     -
+     -
+     - 13,509 markers (Metal5 on top), 2,399 (TopMetal1 empty)
+     -
+     -
+     - m1_m4_mouth_buffers.rst
+   * - m2_mouths
+     - 7c6c511 (working tree)
+     - global route, overflow
+     - -0.087 after the tree
+     -
+     - -0.07 slow, -0.01 fast
+     - 21 (trial on the placement), 840 markers after the tree
+     -
+     -
+     - m1_m4_mouth_buffers.rst
+   * - m3_mouths
+     - 7c6c511
+     - global route, overflow
+     - -0.087 after the tree
+     -
+     -
+     - 1,063 markers
+     -
+     -
+     - m1_m4_mouth_buffers.rst
+   * - m4_channels
+     - working tree after 7c6c511
+     - global route, overflow
+     - +0.06 after the tree
+     - 0.000 after the tree
+     - 0.00 slow, +0.01 fast
+     - 795 markers
+     -
+     - 2,659,005 with macros (78%)
+     - m1_m4_mouth_buffers.rst
+   * - e1_a1_trial
+     - 7c6c511 (working tree)
+     - A1 metal change on the placed A0 database (logic only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - e1_a1_eco_trial.rst
