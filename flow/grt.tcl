@@ -41,7 +41,7 @@ proc top_metal_guides {file} {
 # GLOBAL ROUTE
 # A congested result is kept so that its report and timing can be read, and the stage then fails. With
 # ALLOW_OVERFLOW=1 it goes on, so that a first pass reaches a routed database with every miss known, but
-# without timing repair, which on detoured routes would only mislead.
+# without timing or antenna repair, which on detoured routes would only mislead.
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 
 proc overflow_markers {file} {
@@ -64,7 +64,7 @@ if {$markers > 0} {
   if {!$allow_overflow} {
     error "global route left $markers overflow markers (see $congestion)"
   }
-  puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on without timing repair"
+  puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on without repair"
 } else {
   # REPAIR
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
@@ -81,8 +81,13 @@ if {$markers > 0} {
 }
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+# On a congested route each round of diodes reroutes its nets through the congestion iterations again
+# (over 40 minutes for 1,538 nets in run m4), so a congested first pass leaves antennas to the detailed
+# route stage.
+if {$markers == 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # TIMING

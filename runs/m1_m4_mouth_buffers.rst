@@ -135,8 +135,16 @@ The overflow is not closed. Next steps, each from this finding:
 - spread the read multiplexers and mouth buffers along the column edge.
 
 To have every sign-off figure of a routed database, the first pass goes on
-from this global route (``make ... ALLOW_OVERFLOW=1``), without timing
-repair at global route, and detailed routing is bounded at 30 rounds.
+from this global route (``make ... ALLOW_OVERFLOW=1``), without timing or
+antenna repair at global route, and detailed routing is bounded at 30
+rounds. The first attempt did repair antennas at global route: 263
+violations, 246 diodes, and the reroute of 1,538 nets through the
+congestion iterations had not ended after 40 minutes, so it was stopped and
+the stage now leaves antennas to detailed routing when it goes on with
+overflow. To save the 40 minutes of global route, ``12_grt.odb`` of that run
+was taken from the stage's ``12_grt.odb.congested``, which is the database
+that the stage writes unchanged at its end in that case (no guide on
+TopMetal1 was checked by hand).
 
 .. list-table::
    :header-rows: 1

@@ -13,9 +13,9 @@ file.
 ![placed layout](doc/layout_small.png)
 
 The design is **not signed off**. The RTL, the testbench, constraints and the
-flow through the clock tree are in place. Global routing still overflows
-(4,894 on the trial route of run f1), so detailed routing, GDS and the full
-sign-off run are open (see below and `signoff/pending`).
+flow through the clock tree are in place. Global routing after the clock tree
+still overflows (795 markers in run m4), so the first routed database is a
+dirty pass (see below and `signoff/pending`).
 
 ## Targets and measured results
 
@@ -29,9 +29,9 @@ sign-off run are open (see below and `signoff/pending`).
 | outline | 1.4:1 | core 2,180.64 x 1,557.36 um (1.400), not frozen | runs/p3 |
 | spare cells | 2 to 3% of cell area, within 150 um | 2.69%, 131 um | runs/p3 |
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
-| clock tree, slow / fast | setup and hold met | setup +0.065 ns slow, hold -0.005 ns fast, after the tree (placement parasitics) | runs/r3 |
-| SRAM clock lead | about 0.5 to 0.8 ns | 0.69 to 0.78 ns slow | runs/r3 |
-| global route | no overflow | 4,894 (trial route after the channel fix) | runs/f1 |
+| clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
+| SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
+| global route | no overflow | 795 overflow markers after the tree | runs/m4 |
 | static IR drop | 3% per rail | not measured | open |
 | setup and hold, every mode and corner | no violation | not run (no routed database) | open |
 | DRC, LVS, antennas | clean | not run | open |
@@ -53,12 +53,11 @@ detailed placement and the clock tree, with the floorplan check.
 
 Open, each with its figure in `signoff/pending`:
 
-- routing: the global router gives the SRAMs no capacity on any signal
-  layer, Metal5 included, so each pin channel opens only into the middle
-  column. Taller channels kept for the stores' capture logic took the
-  overflow from 31,074 to 4,894 (run f1); the rest lies over SB4, EQ0 and
-  EQ1. Detailed routing, fill and GDS have not run, so every layout, timing
-  and deck check of sign-off has nothing to read yet;
+- routing: no net can cross a macro stack north to south, so every pin
+  channel opens only into the middle column. Mouth buffers, the router's
+  Metal5 over the macros and taller channels took the overflow after the
+  tree from 7,228 (run r3) to 795 markers (run m4); the rest lies at
+  channels B and D, whose mouths carry more nets than they have tracks;
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - RTL freeze, the outline, and the A1 stepping.
@@ -82,10 +81,14 @@ signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the flow th
 placement, `signoff run --early` on the placed database and the floorplan
 check, and ends with `ci: N passed, N failed`.
 
-Other targets: `make dplace` (flow to detailed placement), `make cells`
-(cells per unit), `make scan-shift` (shift through every chain of the
-stitched netlist), `make signoff` (the whole sign-off run, once a routed
-database exists). `LANES` and `THREADS` are make variables.
+Other targets: `make dplace` (flow to detailed placement), `make grt`,
+`make gds`, `make cells` (cells per unit), `make scan-shift` (shift through
+every chain of the stitched netlist), `make views` (hand-off views: LEF,
+netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
+whole sign-off: the command on A0, the views, the own checks on the final
+database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS` and
+`ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass)
+are make variables.
 
 ## Layout of the repository
 
