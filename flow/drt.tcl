@@ -16,10 +16,11 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 
 # ANTENNAS
-# Each repair that adds diodes costs another detailed route, so at most three rounds are run.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# Each repair that adds diodes costs another detailed route, so at most two rounds are run. A round's route
+# also works on every marker left by the first, so it is bounded at 8 rounds of its own.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $reports/drt_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter 8 -verbose 1
 }
 check_antennas -report_file $reports/drt_antennas.rpt
 

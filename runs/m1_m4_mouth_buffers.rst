@@ -144,7 +144,7 @@ the stage now leaves antennas to detailed routing when it goes on with
 overflow. To save the 40 minutes of global route, ``12_grt.odb`` of that run
 was taken from the stage's ``12_grt.odb.congested``, which is the database
 that the stage writes unchanged at its end in that case (no guide on
-TopMetal1 was checked by hand).
+TopMetal1: checked by hand, none found).
 
 .. list-table::
    :header-rows: 1
