@@ -12,8 +12,9 @@ if {![grt::have_routes]} {
 # Signal routing stays on Metal1 to Metal5. This build of the router takes its layers from
 # set_routing_layers only (DRT-0509). The thread count is pinned by set_thread_count.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-# A congested first pass would spend hours on its last few markers, so the router stops after 30 rounds.
-detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+# A congested first pass would spend hours on its last markers: in run d1 rounds 0 to 7 took 38 minutes
+# and left 1,336 markers, round 8 took 3.4 and round 9 over 10. The router stops after 10 rounds.
+detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
 
 # ANTENNAS
 # Each repair that adds diodes costs another detailed route, so at most two rounds are run. A round's route

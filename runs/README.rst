@@ -148,3 +148,13 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - e1_a1_eco_trial.rst
+   * - d1_dirty_route
+     - dd63f42
+     - detailed route round 9 of 30, stopped
+     -
+     -
+     -
+     - 795 markers (m4 global route)
+     - 1,306 after round 8
+     -
+     - d1_dirty_detailed_route.rst

@@ -14,8 +14,10 @@ file.
 
 The design is **not signed off**. The RTL, the testbench, constraints and the
 flow through the clock tree are in place. Global routing after the clock tree
-still overflows (795 markers in run m4), so the first routed database is a
-dirty pass (see below and `signoff/pending`).
+still overflows (795 markers in run m4). A first detailed route of that
+congested result was stopped after nine rounds with 1,306 markers (run d1),
+so no routed database, GDS or full sign-off run exists yet (see below and
+`signoff/pending`).
 
 ## Targets and measured results
 
