@@ -82,22 +82,24 @@ Macros
 
 Stacks are built away from the core edge that they are flush with: the
 sample buffer and EQ store from the south, the IR pairs from the north.
-Facing pairs (R0 over MX) share a pin channel (91 um in the west stack, 97.5 um in the east), or 60 um for an IR
+Facing pairs (R0 over MX) share a pin channel, or a 60 um IR channel for an IR
 pair. Back-to-back macros keep a 10 um gap, which carries the grid and a hard
 placement blockage. No macro is rotated, and every coordinate is a multiple
 of the 5 nm manufacturing grid.
 
 The channel heights come from the count of nets that leave a channel through
-its mouth (see Pin channels). After the clock tree of run m3, with 81 um
-channels, 176, 290, 230 and 335 nets left channels A, B, E and D. With
-Metal3 at 50% of its tracks in the global route, a channel had about 2.9
-east-west tracks per um (Metal3's 2.38 halved, and 85% of Metal5's less the
-5 tracks under each strap), so about 230. Metal3 now keeps 70% (3.4 tracks
-per um), the east channels are 97.5 um (about 330 tracks) and the west ones
-91 um (about 310), the most that leaves channel C 100 um. The heights are
-also chosen so that no macro edge lies under a Metal5 strap, which the
-floorplan script checks. That check was seen to fail with 80 um channels,
-where the south edge of SB4 falls at 945.36 um.
+its mouth (see Pin channels). After the clock tree of run m4, with 91 um
+channels in the west and 97.5 um in the east, 188, 297, 232 and 332 nets
+left channels A, B, E and D. A channel has about 3.4 east-west tracks per um
+in the global route (70% of Metal3's 2.38, and 85% of Metal5's less the 5
+tracks under each strap), so about 310 at 91 um. The four pin channels now
+take all of the west stack's height that is left after its macros, the two
+back-to-back gaps, the IR pair and its channel, and 110 um for channel C, and
+the east channels are made the same. Channel C stays at least 110 um because
+the flow counts a taller gap as a logic region, not a pin channel. The height
+then steps down by 0.5 um until no macro edge lies under a Metal5 strap,
+which the floorplan script also checks. That check was seen to fail with
+80 um channels, where the south edge of SB4 falls at 945.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -129,10 +131,10 @@ the memories within a unit are ordered by the numbers in their path
 (``u_sb0`` to ``u_sb4``, ``u_ir0`` to ``u_ir3``, ``g_bank[0]`` to
 ``g_bank[3]``).
 
-Every macro has a 2 um halo in which rows are cut. Each pin channel of less
-than 100 um has a soft placement blockage 40 um deep at its mouth on the
-middle column. Channel C becomes part of the NW region once it is that
-tall.
+Every macro has a 2 um halo in which rows are cut. Each pin channel (a gap
+of 40 to 110 um between facing macros) has a soft placement blockage 40 um
+deep at its mouth on the middle column. Channel C is at least 110 um tall and
+belongs to the NW region.
 
 Pin channels
 ------------
@@ -174,8 +176,15 @@ the macros on either side. The regions beside the IR pairs belong to no
 band, since they are open to their surroundings. On the placement of run m1
 this gave 354 buffers on 171 nets.
 
-Nothing keeps later cells out of the channels: repair buffers and
-legalization can put a few there.
+Repair buffers on long wires also land in the channels, because repair
+places them on Steiner trees across a stack and legalization finds the
+nearest free row there. After the clock tree of run m4, 36 such buffers
+stood in channel D and 18 in channel B with no other pin of their nets in
+the channel, so that each of their nets left the mouth twice. The mouth
+script first moves any cell in a pin channel whose nets have no other pin in
+it to the middle column, at the median of those pins. On the clock-tree
+database of run m4 that moved 90 cells and cut the nets leaving channels D,
+B, E and A from 332, 297, 232 and 188 to 223, 234, 229 and 185.
 
 Pins
 ----

@@ -128,17 +128,62 @@ if len(macros) != 13:
 # STACKS
 # Entries run away from the core edge named first: a macro with its orientation, or a named gap in um.
 # No net can cross a stack north to south, so every net of a pin channel leaves through its mouth on the
-# middle column. A channel's height is set by that count and by the Metal5 straps, which no macro edge may
-# fall under. After the clock tree 290 nets left channel B and 335 channel D, against about 20 horizontal
-# tracks in each 7.2 um of channel. The west channels stop at 91 um, which leaves channel C 101 um.
-west_channel = 91.0
-east_channel = 97.5
+# middle column, and a channel's height is set by that count. After the clock tree of run m4, 332 nets left
+# channel D and 297 channel B at 97.5 and 91 um, against about 300 east-west resources. The four pin
+# channels therefore take all of the west stack's height that the macros, the back-to-back gaps, the IR
+# channel and channel C leave, and the east channels match them. Channel C holds logic, so it stays at least
+# as tall as the height from which a gap counts as a logic region. No macro edge may fall under a Metal5
+# strap, so the channel height steps down by 0.5 um until every edge is clear.
 ir_channel = 60.0
 back_to_back = 10.0
+max_channel = 110.0                     # a taller gap is a logic region, not a pin channel
+channel_c_min = max_channel
 min_region = 40.0
 halo = 2.0
 mouth_depth = 40.0
-max_channel = 100.0                     # channel C grows into the NW region beyond this
+
+# The power grid's Metal5 straps lie over the row boundaries 2 and 3 of every eighth row. A macro edge under
+# a strap would leave the strap's vias to the macro's Metal4 pins half off their pins.
+strap_pitch = 8 * row_height
+strap_half_width = 0.8
+
+
+def under_strap(edge):
+    for boundary in (2 * row_height, 3 * row_height):
+        offset = (edge - boundary + strap_pitch / 2) % strap_pitch - strap_pitch / 2
+        if abs(offset) < strap_half_width:
+            return True
+    return False
+
+
+big_height = sample_buffer[0].getMaster().getHeight() / dbu
+small_height = ir_store[0].getMaster().getHeight() / dbu
+pin_channel = math.floor((core_height - 5 * big_height - 2 * back_to_back - 2 * small_height - ir_channel
+                          - channel_c_min) / 2 / 0.5) * 0.5
+
+
+def stack_edges(sizes):
+    edges = []
+    y = 0.0
+    for is_macro, size in sizes:
+        if is_macro:
+            edges += [y, y + size]
+        y += size
+    return edges
+
+
+while pin_channel >= min_region:
+    west_sizes = [(True, big_height), (False, pin_channel), (True, big_height), (False, back_to_back),
+                  (True, big_height), (False, pin_channel), (True, big_height), (False, back_to_back),
+                  (True, big_height)]
+    east_sizes = west_sizes[:6] + [(True, big_height)]
+    if not any(under_strap(edge) for edge in stack_edges(west_sizes) + stack_edges(east_sizes)):
+        break
+    pin_channel -= 0.5
+if pin_channel >= max_channel or pin_channel < min_region:
+    fail(f"pin channels of {pin_channel:.2f} um")
+west_channel = pin_channel
+east_channel = pin_channel
 
 big_width = sample_buffer[0].getMaster().getWidth() / dbu
 small_width = ir_store[0].getMaster().getWidth() / dbu
@@ -179,17 +224,10 @@ for inst in placed:
     if any(value % 5 for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())):
         fail(f"{inst.getName()} off the manufacturing grid")
 
-# The power grid's Metal5 straps lie over the row boundaries 2 and 3 of every eighth row. A macro edge under
-# a strap would leave the strap's vias to the macro's Metal4 pins half off their pins.
-strap_pitch = 8 * row_height
-strap_half_width = 0.8
 for inst in placed:
     bottom, top = (inst.getBBox().yMin() - core_box.yMin()) / dbu, (inst.getBBox().yMax() - core_box.yMin()) / dbu
-    for edge in (bottom, top):
-        for boundary in (2 * row_height, 3 * row_height):
-            offset = (edge - boundary + strap_pitch / 2) % strap_pitch - strap_pitch / 2
-            if abs(offset) < strap_half_width:
-                fail(f"{inst.getName()} has an edge at y {edge:.2f} um under a Metal5 strap")
+    if under_strap(bottom) or under_strap(top):
+        fail(f"{inst.getName()} has an edge under a Metal5 strap")
 
 
 def macro_box(inst):

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(2.0 * $dbu)}]
 set min_channel [expr {round(40.0 * $dbu)}]
-set max_channel [expr {round(100.0 * $dbu)}]
+set max_channel [expr {round(110.0 * $dbu)}]
 set max_pin_fanout 16
 
 set srams {}

@@ -132,6 +132,52 @@ def mouth_point(band):
     return east_edge - int(mouth_inset * dbu) - buffer_master.getWidth(), y
 
 
+# STRAY CELLS
+# Repair puts long-wire buffers on Steiner trees that cross a stack, and legalization drops them into a pin
+# channel. After the clock tree of run m4, 36 such buffers stood in channel D and 18 in channel B with no
+# other pin of their nets in the channel, so that each net left the channel's mouth twice. A cell in a
+# channel whose nets have no other pin there moves to the middle column, at the median of those pins.
+def channel_of(x, y):
+    band = band_of(x, y)
+    if band is None:
+        return None
+    low, high = bands[band[0]][band[1]]
+    if low == core.yMin() or high == core.yMax():
+        return None
+    return band
+
+
+def median(values):
+    values = sorted(values)
+    return values[len(values) // 2]
+
+
+moved = defaultdict(int)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or inst.isDoNotTouch() or inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+        continue
+    box = inst.getBBox()
+    channel = channel_of((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    if channel is None:
+        continue
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+    if not nets or any(is_clock_net(net) for net in nets):
+        continue
+    others = [iterm_point(iterm) for net in nets for iterm in net.getITerms() if iterm.getInst() != inst]
+    others += [bterm_point(bterm) for net in nets for bterm in net.getBTerms()]
+    if not others or any(channel_of(*point) == channel for point in others):
+        continue
+    x = median(point[0] for point in others)
+    y = median(point[1] for point in others)
+    x = min(max(x, west_edge + int(mouth_inset * dbu)), east_edge - int(mouth_inset * dbu) - master.getWidth())
+    inst.setLocation(x, y)
+    moved[channel] += 1
+
+for side, index in sorted(moved):
+    print(f"mouths: {side} band {index}: {moved[(side, index)]} cells with no other pin there moved to the column")
+
 # NETS
 plans = []
 for net in block.getNets():
