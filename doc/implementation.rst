@@ -36,10 +36,23 @@ The die adds 10.08 um on the west and east (21 sites) and 11.34 um on the
 south and north (3 rows), so the core origin lies on the site, row and track
 grids. The margin carries nothing but the pins, which sit on the die edge.
 
-The netlist synthesized with ``LANES`` = 32 has 946,556 um2 of cells with the
-scan twins, so its estimate of 1,115,753 um2 sets a core of
-2,226.72 x 1,591.38 um and a die of 2,246.88 x 1,614.06 um. The estimate
-is 59% above the first cut, and the outline must be settled at RTL freeze.
+At RTL freeze ``ROUTED_CELL_AREA_UM2`` is 1,115,720 um2, the standard-cell
+area of the routed database of run d2 (1,086,550 um2 of logic, 26,889 um2 of
+spares and 2,281 um2 in 419 antenna diodes). That sets the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 2,226.72 x 1,591.38 um (4,639 sites by 421 rows), 1.399:1
+   * - die
+     - 2,246.88 x 1,614.06 um, 3,626,599 um2
+   * - utilization of that area in the core less the macros
+     - 55.9%
+
+The rounding to whole sites and rows leaves the utilization just under 56%.
 
 Regions
 -------

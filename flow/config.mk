@@ -13,6 +13,11 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 export STDCELL_SLOW = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# OUTLINE
+# RTL freeze: the routed standard-cell area of run d2, spares and antenna diodes included, filler excluded.
+# The floorplan sizes the core from it at 56% utilization and 1.4:1.
+export ROUTED_CELL_AREA_UM2 = 1115720
+
 # SRAM MACROS
 export MACROS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export MACRO_SLOW = $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)

@@ -40,8 +40,11 @@ proc top_metal_guides {file} {
 
 # GLOBAL ROUTE
 # A congested result is kept so that its report and timing can be read, and the stage then fails. With
-# ALLOW_OVERFLOW=1 it goes on, so that a first pass reaches a routed database with every miss known, but
-# without timing or antenna repair, which on detoured routes would only mislead.
+# ALLOW_OVERFLOW=1 it goes on, so that a first pass reaches a routed database with every miss known. Timing
+# and antenna repair still run when only a few markers are left (3 in run t2), since their incremental
+# routes are then short. Above that they are skipped: on run m4's 795 markers the antenna repair alone
+# rerouted 1,538 nets through the congestion iterations for over 40 minutes.
+set max_repair_markers 50
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 
 proc overflow_markers {file} {
@@ -64,8 +67,10 @@ if {$markers > 0} {
   if {!$allow_overflow} {
     error "global route left $markers overflow markers (see $congestion)"
   }
-  puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on without repair"
-} else {
+  puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on"
+}
+set repair [expr {$markers <= $max_repair_markers}]
+if {$repair} {
   # REPAIR
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
   global_route -start_incremental
@@ -77,14 +82,12 @@ if {$markers > 0} {
   repair_timing -hold -hold_margin 0.05 -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 }
 
 # ANTENNAS
-# On a congested route each round of diodes reroutes its nets through the congestion iterations again
-# (over 40 minutes for 1,538 nets in run m4), so a congested first pass leaves antennas to the detailed
-# route stage.
-if {$markers == 0} {
+# A congested first pass leaves antennas to the detailed route stage.
+if {$repair} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   check_placement -verbose
 }
