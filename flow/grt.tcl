@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 set ::clock_tree_built 1
@@ -73,10 +72,9 @@ set repair [expr {$markers <= $max_repair_markers}]
 if {$repair} {
   # REPAIR
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
+  # One setup pass only: removing rebuffer chains inside the incremental route crashes the router (signal
+  # 11 in removeNet, trial t2), and t2's single pass ended at +0.005 ns.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0 -verbose
-  remove_buffer_chains
-  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.0 -verbose
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.05 -verbose
