@@ -33,7 +33,9 @@ define stamp
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) flow/config.mk
+# design.json counts through its file list alone, whose names and order the hash lists; its bench and
+# reset entries do not reach the netlist.
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) flow/config.mk
 
 $(B)/1_synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
