@@ -74,7 +74,14 @@ if {$repair} {
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
   # One setup pass only: removing rebuffer chains inside the incremental route crashes the router (signal
   # 11 in removeNet, trial t2), and t2's single pass ended at +0.005 ns.
+  # The mouth pass after the clock tree adds buffers with up to 32 loads and long branches, which run
+  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first.
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.0 -verbose
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.05 -verbose
