@@ -158,3 +158,33 @@ own reports at the slow corner unless the column says otherwise. A record
      - 1,306 after round 8
      -
      - d1_dirty_detailed_route.rst
+   * - d2
+     - 013feed
+     - GDS (congested first pass, no repair after global route)
+     - -3.875 (sign-off)
+     - 
+     - -1.13 (sign-off, typical)
+     - 795 markers (m4's route)
+     - 3,407 markers, 556 shorts
+     - 1,115,720 routed
+     - d2_dirty_pass_signoff.rst
+   * - t1
+     - draft of 0760845
+     - global route
+     - 
+     - 
+     - 
+     - 7,480 markers
+     - 
+     - 
+     - t1_t2_channel_height.rst
+   * - t2
+     - 0760845
+     - global route (crashed in repair)
+     - +0.053 (after the tree)
+     - 0.0
+     - -0.004 (after the tree)
+     - 3 markers
+     - 
+     - 
+     - t1_t2_channel_height.rst

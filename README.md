@@ -12,12 +12,14 @@ file.
 
 ![placed layout](doc/layout_small.png)
 
-The design is **not signed off**. The RTL, the testbench, constraints and the
-flow through the clock tree are in place. Global routing after the clock tree
-still overflows (795 markers in run m4). A first detailed route of that
-congested result was stopped after nine rounds with 1,306 markers (run d1),
-so no routed database, GDS or full sign-off run exists yet (see below and
-`signoff/pending`).
+The design is **not signed off**. RTL is frozen (commit b1023ce) and the
+outline is fixed from the routed cell area of run d2. A first pass reached a
+routed database and GDS from a congested global route (run d2, 3,407
+detailed-route markers) and was run through sign-off's timing, layout, logic
+and decks groups; every miss stands in `signoff/pending`. On the frozen
+outline, with taller pin channels and stray cells moved out of them, the
+global route after the clock tree leaves 3 overflow markers (trial t2,
+against 795 in run m4). The flow on that outline has not yet been routed.
 
 ## Targets and measured results
 
@@ -27,16 +29,16 @@ so no routed database, GDS or full sign-off run exists yet (see below and
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 54.2% placed (routing not done) | runs/f1 |
-| outline | 1.4:1 | core 2,180.64 x 1,557.36 um (1.400), not frozen | runs/p3 |
+| utilization, routed | 56% | 55.9% (1,115,720 um2 of routed cells in the frozen core) | runs/d2 |
+| outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
 | spare cells | 2 to 3% of cell area, within 150 um | 2.69%, 131 um | runs/p3 |
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 795 overflow markers after the tree | runs/m4 |
-| static IR drop | 3% per rail | not measured | open |
-| setup and hold, every mode and corner | no violation | not run (no routed database) | open |
-| DRC, LVS, antennas | clean | not run | open |
+| global route | no overflow | 3 overflow markers after the tree on the frozen outline | runs/t2 |
+| static IR drop | 3% per rail | 3.67% VDD, 3.87% VSS on the congested pass | runs/d2 |
+| setup and hold, every mode and corner | no violation | setup -3.875 ns, hold -1.13 ns on the congested pass without repair | runs/d2 |
+| DRC, LVS, antennas | clean | 556 routing shorts, LVS 12 shorts, 1 antenna net, DRC deck not finished (congested pass) | runs/d2 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -57,12 +59,12 @@ Open, each with its figure in `signoff/pending`:
 
 - routing: no net can cross a macro stack north to south, so every pin
   channel opens only into the middle column. Mouth buffers, the router's
-  Metal5 over the macros and taller channels took the overflow after the
-  tree from 7,228 (run r3) to 795 markers (run m4); the rest lies at
-  channels B and D, whose mouths carry more nets than they have tracks;
+  Metal5 over the macros, taller channels and moving stray repair buffers
+  out of them took the overflow after the tree from 7,228 (run r3) to 3
+  markers (trial t2); the flow on the frozen outline is not yet routed, so
+  the routed figures are still those of the congested pass (run d2);
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
-- RTL freeze and the outline;
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
   and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`,
   tried on the placed database only (run e1), not yet on a routed one.
@@ -93,7 +95,8 @@ netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
 whole sign-off: the command on A0, the views, the own checks on the final
 database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS` and
 `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass)
-are make variables.
+are make variables. While the global route leaves any overflow, `make signoff
+ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
 
 ## Layout of the repository
 
