@@ -188,3 +188,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - t1_t2_channel_height.rst
+   * - z1
+     - b1023ce, e896c8b from global route
+     - sign-off on A0 (stopped in drc)
+     - -8.978 (sign-off)
+     - -112.1 (sign-off)
+     - -0.198 (sign-off, fast)
+     - 3 markers
+     - 31 markers, 9 shorts
+     - 
+     - z1_frozen_outline.rst

@@ -13,13 +13,13 @@ file.
 ![placed layout](doc/layout_small.png)
 
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
-outline is fixed from the routed cell area of run d2. A first pass reached a
-routed database and GDS from a congested global route (run d2, 3,407
-detailed-route markers) and was run through sign-off's timing, layout, logic
-and decks groups; every miss stands in `signoff/pending`. On the frozen
-outline, with taller pin channels and stray cells moved out of them, the
-global route after the clock tree leaves 3 overflow markers (trial t2,
-against 795 in run m4). The flow on that outline has not yet been routed.
+outline is fixed from the routed cell area of run d2. From a clean checkout
+the flow on the frozen outline reaches a routed database and GDS with 3
+global-route overflow markers and 31 detailed-route markers, and the bench
+passes on its final netlist (run z1). Sign-off on it still fails on setup
+and hold, slew and capacitance, clock slew, IR drop, 9 routing shorts and
+2 LVS shorts, and its DRC run did not finish; every miss stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,10 +35,10 @@ against 795 in run m4). The flow on that outline has not yet been routed.
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 3 overflow markers after the tree on the frozen outline | runs/t2 |
-| static IR drop | 3% per rail | 3.67% VDD, 3.87% VSS on the congested pass | runs/d2 |
-| setup and hold, every mode and corner | no violation | setup -3.875 ns, hold -1.13 ns on the congested pass without repair | runs/d2 |
-| DRC, LVS, antennas | clean | 556 routing shorts, LVS 12 shorts, 1 antenna net, DRC deck not finished (congested pass) | runs/d2 |
+| global route | no overflow | 3 overflow markers after the tree on the frozen outline | runs/t2, z1 |
+| static IR drop | 3% per rail | 5.87% VDD, 5.29% VSS | runs/z1 |
+| setup and hold, every mode and corner | no violation | setup -8.978 ns slow (one read cone with 12 ns slews), hold -0.198 ns fast | runs/z1 |
+| DRC, LVS, antennas | clean | antennas clean, 9 routing shorts, LVS 2 shorts, DRC deck not finished | runs/z1 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -61,8 +61,8 @@ Open, each with its figure in `signoff/pending`:
   channel opens only into the middle column. Mouth buffers, the router's
   Metal5 over the macros, taller channels and moving stray repair buffers
   out of them took the overflow after the tree from 7,228 (run r3) to 3
-  markers (trial t2); the flow on the frozen outline is not yet routed, so
-  the routed figures are still those of the congested pass (run d2);
+  markers (trial t2, run z1), and the detailed route to 31 markers (z1);
+  timing, electrical limits and IR drop on that route are still missed;
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
