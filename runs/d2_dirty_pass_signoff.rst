@@ -67,7 +67,8 @@ its own output folder. The function group and gatesim were not run.
    * - lvs
      - 12 shorts, VDD with VSS among them
    * - drc
-     - had not finished after 40 minutes; no result
+     - had not finished when it was stopped, about two and a half hours
+       after the group started; no result
 
 The tool's own lines::
 
