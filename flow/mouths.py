@@ -219,23 +219,37 @@ for net in block.getNets():
 created = defaultdict(int)
 first = 1 + max([int(inst.getName().rsplit("_", 1)[1]) for inst in block.getInsts()
                  if inst.getName().startswith("mouth_")] + [-1])
+# Liberty's fanout limit of 8 holds for a mouth buffer too (run z1: 32 loads on one), so a channel's sinks
+# are split from west to east into groups of at most 8. A single group's buffer stands at the mouth; with
+# several, each stands at the mean position of its group, inside the band.
+max_mouth_fanout = 8
 for number, (net, groups) in enumerate(plans, start=first):
     for band, iterms in sorted(groups.items()):
         side, index = band
-        name = f"mouth_{side}{index}_{number}"
-        inst = odb.dbInst_create(block, buffer_master, name)
-        if inst is None:
-            fail(f"could not create {name}")
-        x, y = mouth_point(band)
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-        branch = odb.dbNet_create(block, f"{name}_net")
-        for iterm in iterms:
-            iterm.disconnect()
-            iterm.connect(branch)
-        inst.findITerm("A").connect(net)
-        inst.findITerm("X").connect(branch)
-        created[band] += 1
+        iterms = sorted(iterms, key=lambda iterm: iterm_point(iterm))
+        count = -(-len(iterms) // max_mouth_fanout)
+        size = -(-len(iterms) // count)
+        for part in range(count):
+            name = f"mouth_{side}{index}_{number}" if part == 0 else f"mouth_{side}{index}x{part}_{number}"
+            inst = odb.dbInst_create(block, buffer_master, name)
+            if inst is None:
+                fail(f"could not create {name}")
+            group = iterms[part * size:(part + 1) * size]
+            if count == 1:
+                x, y = mouth_point(band)
+            else:
+                points = [iterm_point(iterm) for iterm in group]
+                x = sum(point[0] for point in points) // len(points)
+                y = sum(point[1] for point in points) // len(points)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            branch = odb.dbNet_create(block, f"{name}_net")
+            for iterm in group:
+                iterm.disconnect()
+                iterm.connect(branch)
+            inst.findITerm("A").connect(net)
+            inst.findITerm("X").connect(branch)
+            created[band] += 1
 
 print(f"mouths: {len(plans)} nets enter more than one channel of a stack; "
       f"{sum(created.values())} mouth buffers")
