@@ -124,6 +124,137 @@ foreach pin $sram_clock_pins {
   $pin connect $leaf_net
 }
 
+# CLOCK CELLS BY REGION
+# No wire crosses a macro north to south: Metal4 is the macros' own and Metal5 runs east to west. The tree
+# builder places its buffers by geometry, and legalization moves a branch point that falls on a macro into
+# whichever channel is nearest. In run z1 the sample buffer's read tree for the flops in channel C was driven
+# from channel B: 3.2 mm of wire round the west stack for a span of 0.53 mm, and 972 ps of clock slew.
+# A region is the middle column or the gap between two macros of a stack at a given x. From the leaves up, a
+# clock buffer or gate whose loads lie in one region moves to their mean position when it lies elsewhere;
+# one whose loads lie in several moves to the middle column, at the mouth of the one channel that they
+# share with it, unless it is there already. A cell still on a macro always moves. A dummy load moves with
+# its driver.
+set stack_boxes {}
+set middle_x1 [$core xMin]
+set middle_x2 [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend stack_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {([$box xMin] + [$box xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2} {
+    set middle_x1 [expr {max($middle_x1, [$box xMax])}]
+  } else {
+    set middle_x2 [expr {min($middle_x2, [$box xMin])}]
+  }
+}
+
+proc clock_region {x y} {
+  global stack_boxes middle_x1 middle_x2 core
+  if {$x >= $middle_x1 && $x <= $middle_x2} { return M }
+  set low [$core yMin]
+  set high [$core yMax]
+  foreach box $stack_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2} continue
+    if {$y2 <= $y} {
+      set low [expr {max($low, $y2)}]
+    } elseif {$y1 >= $y} {
+      set high [expr {min($high, $y1)}]
+    } else {
+      return "X"
+    }
+  }
+  return [list [expr {$x < $middle_x1 ? "W" : "E"}] $low $high]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_cell_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+proc relocate_clock_cells {} {
+  global block middle_x1 middle_x2
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {([string match clkbuf_* $name] && ![string match clkbuf_sram* $name]) || [string match delaybuf_* $name] ||
+        [string match sg13g2_*lgcp_* $master]} {
+      lappend cells $inst
+    }
+  }
+  set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+  set total 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set moved 0
+    foreach inst $cells {
+      set output [clock_cell_output $inst]
+      if {$output eq ""} continue
+      set loads {}
+      set dummies {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} { lappend dummies $load; continue }
+        lappend loads [inst_center $load]
+      }
+      if {[llength $loads] == 0} continue
+      set regions {}
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        lassign $load x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        set region [clock_region $x $y]
+        if {[lsearch -exact $regions $region] < 0} { lappend regions $region }
+      }
+      # A load still on a macro (a branch point not yet moved) is waited for, for five passes.
+      if {[lsearch -exact $regions X] >= 0} {
+        if {$pass <= 5} continue
+        set regions [lsearch -all -inline -not -exact $regions X]
+        if {[llength $regions] == 0} continue
+      }
+      set cx [expr {$sx / [llength $loads]}]
+      set cy [expr {$sy / [llength $loads]}]
+      lassign [inst_center $inst] x y
+      set here [clock_region $x $y]
+      set channels [lsearch -all -inline -not -exact $regions M]
+      if {[llength $regions] == 1} {
+        if {$here eq [lindex $regions 0]} continue
+        set tx $cx
+        set ty $cy
+      } else {
+        if {$here eq "M" || ([llength $channels] == 1 && $here eq [lindex $channels 0])} continue
+        set tx [expr {min(max($cx, $middle_x1 + 5000), $middle_x2 - 5000)}]
+        set ty $cy
+        if {[llength $channels] == 1} {
+          lassign [lindex $channels 0] side low high
+          set tx [expr {$side eq "W" ? $middle_x1 + 5000 : $middle_x2 - 5000}]
+          set ty [expr {min(max($cy, $low + 5000), $high - 5000)}]
+        }
+      }
+      set box [$inst getBBox]
+      set dx [expr {round($tx - [$box getDX] / 2.0)}]
+      set dy [expr {round($ty - [$box getDY] / 2.0)}]
+      $inst setLocation $dx $dy
+      foreach dummy $dummies { $dummy setLocation $dx $dy }
+      incr moved
+    }
+    set total [expr {$total + $moved}]
+    if {$moved == 0} break
+  }
+  puts "clock cells moved to their loads' region: $total in [expr {min($pass, 10)}] passes"
+}
+relocate_clock_cells
+
 # LEGAL TREE
 # A channel's rows are closed in by macros, so a cell that finds no site there has to reach the middle
 # column, further than the placer's default search of 500 sites.
