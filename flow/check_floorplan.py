@@ -161,6 +161,8 @@ for name, box in macro_boxes.items():
 hard = [box_um(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
 soft = [box_um(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
 cell_boxes = numpy.array([box_um(inst.getBBox()) for inst in cells])
+# Filler, placed in the final stage, fills every free site and is no placement.
+logic_boxes = numpy.array([box_um(inst.getBBox()) for inst in cells if not filler.match(inst.getMaster().getName())])
 keep_outs = [(f"halo of {name}", (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
              for name, box in macro_boxes.items()] + [("blockage", box) for box in hard]
 rows = [(row.getName(), box_um(row.getBBox())) for row in block.getRows()]
@@ -194,7 +196,7 @@ for side, edge, low, high in channels:
     check(not blocked, f"{label}: closed by a hard blockage at the middle column")
     if check(len(mouths) == 1, f"{label}: {len(mouths)} soft blockages at its mouth, expected 1"):
         box = mouths[0]
-        clipped = numpy.clip(cell_boxes, [box[0], box[1], box[0], box[1]], [box[2], box[3], box[2], box[3]])
+        clipped = numpy.clip(logic_boxes, [box[0], box[1], box[0], box[1]], [box[2], box[3], box[2], box[3]])
         used = ((clipped[:, 2] - clipped[:, 0]) * (clipped[:, 3] - clipped[:, 1])).sum()
         density = used / ((box[2] - box[0]) * (box[3] - box[1]))
         mouth_densities.append(density)
