@@ -75,24 +75,25 @@ if {$repair} {
   # One setup pass only: removing rebuffer chains inside the incremental route crashes the router (signal
   # 11 in removeNet, trial t2), and t2's single pass ended at +0.005 ns.
   # The mouth pass after the clock tree adds buffers with up to 32 loads and long branches, which run
-  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first. Its new
-  # buffers leave nets without a global route, which the parasitics estimate refuses (EST-0005, run s4):
-  # they are placed and routed in an incremental route of their own before timing repair.
-  global_route -start_incremental
-  estimate_parasitics -global_routing
+  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first.
+  # The order is the kit flow's: each repair on the full route's parasitics, then an incremental route
+  # around the legalization of what it changed. A parasitics estimate inside an incremental route fails
+  # (EST-0005, run s4). An incremental route runs the congestion iterations again over markers that the
+  # full route could not clear; each gets 5.
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
   global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.0 -verbose
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.05 -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
 }
 
 # ANTENNAS
