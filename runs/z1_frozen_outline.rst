@@ -90,3 +90,51 @@ Diagnosis
      - 31
      - -8.978
      - 9
+
+Later steps on z1's database (next session)
+-------------------------------------------
+
+z1's build folder was still on the machine. The steps that ``make
+signoff`` had not reached ran on it with ``make -o`` on ``final.odb`` and
+``final.gds``, from a clone at d455404 (no change to the scripts of these
+steps since b1023ce):
+
+- ``views`` passed (LEF, netlists, SPEF and Liberty for three corners and
+  two modes, each written in a session of its own).
+- ``signoff-scan`` passed: every chain of the final netlist shifts.
+- ``four-state`` passed.
+- ``signoff-floorplan`` failed: utilization 57.5% against 56% (a real miss,
+  now a pending row), and all six mouths "95% filled". The second was the
+  check's fault: it counted the final stage's filler. Without filler the
+  fullest mouth holds 27% (limit 30%); the check now leaves filler out.
+- ``signoff run --only decks`` (4 cores) finished in 6,308 s. lvs: the same
+  2 shorts. drc: 11 ``M1.e`` markers and 2 ``NW.b1``::
+
+      fail rule/M1.e: 11, at (457.36, 1424.04), (517.47, 1195.14), (400.41, 1195.14) and 8 more
+      fail rule/NW.b1: 2, at (1660.64, 1482.93), (586.24, 1482.93)
+
+  The ``M1.e`` pairs run along the north edges of IR1 (y 1,423.94 um) and
+  SB4 (y 1,195.04 um): a Metal1 edge 0.20 um above the macro's edge, against
+  0.22 um. The ``NW.b1`` markers lie along the south edges of IR0 and IR3.
+  Not analysed further.
+
+Causes found on z1's database
+-----------------------------
+
+- IR drop. The worst points of both rails lie on full-width rows (VDD
+  y 287 to 295 um, VSS y 700 to 714 um) and the drop is nearly even along
+  them: 37 mV at their middle, 70 mV at both ends. These rails lie under a
+  Metal5 strap of their own net. pdngen builds no Metal1 to TopMetal1 stack
+  through such a strap, and the limited Metal1 to Metal5 connection gives
+  the rail one stack per overlap, at the middle. The grid now adds the
+  other rails' stack at every TopMetal1 crossing (1,758 stacks); patched
+  into z1's routed database, the sign-off command's drop script, run
+  outside sign-off with the same power figures, read 0.21% on VDD and
+  0.15% on VSS.
+- Clock slew. The sample buffer's read clock has 48 sinks, 24 of them in
+  channel C north of SB4. The tree builder's level-3 buffers for those sat
+  in channel B at y 782 um, and one leaf net ran 3.2 mm of wire round the
+  west stack for a span of 0.53 mm. Over the whole tree, 205 clock loads on
+  81 nets lay in another band of a stack than their driver. The clock tree
+  stage now moves such buffers and gates into their loads' region; on z1's
+  placed database that left 13 loads on 6 nets.
