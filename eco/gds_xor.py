@@ -43,6 +43,10 @@ if before.dbu != after.dbu:
 
 # FAULT
 # One instance gets its own copy of its cell, with one shape of the layer moved by one site (0.48 um).
+# Filler, decap, antenna and tie cells are passed over: on a routed layout the first instance was a
+# filler whose Activ strip, moved by a site, still merged with its neighbours' into the same region (run
+# z1: 0 differences).
+passive = re.compile(r"sg13g2_(fill|decap|antenna|tie)")
 if args.move_one:
     number = next((layer for layer, name in names.items() if name == args.move_one), None)
     target = after.find_layer(number, 0) if number is not None else None
@@ -50,7 +54,7 @@ if args.move_one:
         sys.exit(f"gds_xor: no layer {args.move_one} in {args.after}")
     for instance in after_top.each_inst():
         cell = after.cell(instance.cell_index)
-        if not cell.shapes(target).is_empty():
+        if not passive.match(cell.name) and not cell.shapes(target).is_empty():
             moved = cell.dup()
             shape = next(iter(moved.shapes(target).each()))
             shape.transform(db.Trans(int(round(0.48 / after.dbu)), 0))
