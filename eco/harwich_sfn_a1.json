@@ -30,7 +30,7 @@
     {"port": "ahb_hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "harwich_sfn_tb",
     "files": ["build/harwich_sfn_a1/tb/harwich_sfn_tb.sv"],
