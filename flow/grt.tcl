@@ -75,23 +75,20 @@ if {$repair} {
   # One setup pass only: removing rebuffer chains inside the incremental route crashes the router (signal
   # 11 in removeNet, trial t2), and t2's single pass ended at +0.005 ns.
   # The mouth pass after the clock tree adds buffers with up to 32 loads and long branches, which run
-  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first.
-  # The order is the kit flow's: each repair on the full route's parasitics, then an incremental route
-  # around the legalization of what it changed. A parasitics estimate inside an incremental route fails
-  # (EST-0005, run s4). An incremental route runs the congestion iterations again over markers that the
-  # full route could not clear; each gets 5.
+  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first. Both
+  # repairs run inside one incremental route on the full route's parasitics, as the setup and hold repair
+  # did in run z1. A parasitics estimate inside an incremental route fails (EST-0005, run s4), and the
+  # kit flow's order, with an incremental route after each repair, failed at the estimate after the
+  # antenna repair (run s4). The incremental route gets 5 congestion iterations: 50 went over the same
+  # 3 markers that the full route left.
+  global_route -start_incremental
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
-  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.0 -verbose
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.05 -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
 }
@@ -105,7 +102,15 @@ if {$repair} {
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # TIMING
-estimate_parasitics -global_routing
+# This report is the stage's own; sign-off times the extracted layout. Should the router hold no routes
+# after the antenna repair (EST-0005, run s4), the report uses placement parasitics and says so.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "grt: $message; the timing report below uses placement parasitics"
+  set channel [open $summary a]
+  puts $channel "grt: no global-route parasitics after the antenna repair; placement parasitics below"
+  close $channel
+  estimate_parasitics -placement
+}
 report_corners $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary

@@ -198,3 +198,23 @@ own reports at the slow corner unless the column says otherwise. A record
      - 31 markers, 9 shorts
      - 
      - z1_frozen_outline.rst
+   * - z1, later steps
+     - d455404 scripts on z1's databases
+     - views, scan shift, four-state, floorplan check, decks; A1 ECO, layer comparison, A1 sign-off without decks
+     - -8.918 (A1 sign-off)
+     - -114.7 (A1 sign-off)
+     - -0.074 (A1 sign-off, typical)
+     - 
+     - drc 11 M1.e, 2 NW.b1; lvs 2 shorts
+     - 57.5% utilization (floorplan check)
+     - z1_frozen_outline.rst
+   * - s4
+     - fe79005 to 9_dplace, d455404 to e348050 from the clock tree
+     - global route repair (stopped, EST-0005)
+     - +0.033 (after the tree); +0.002 (global route repair)
+     - 0.0
+     - -0.035 (after the tree, slow)
+     - 3 markers
+     - 
+     - 
+     - s4_grid_clock_regions.rst

@@ -138,3 +138,26 @@ Causes found on z1's database
   81 nets lay in another band of a stack than their driver. The clock tree
   stage now moves such buffers and gates into their loads' region; on z1's
   placed database that left 13 loads on 6 nets.
+
+A1 on z1's database
+-------------------
+
+``make -o ... a1-eco a1-xor a1-xor-fault`` on z1's routed database, then
+the A1 configuration with every group but the decks (``signoff run
+signoff/harwich_sfn_a1.toml --only project,function,logic,layout,timing``,
+4 cores):
+
+- a1-eco passed: change 1 used 1 spare (an XOR 198 um from its farthest
+  pin), change 2 used 13; 42 nets touched; the ECO's detailed route ended
+  with 0 markers, and its own antenna check reported 1 violation.
+- a1-xor passed: every layer through Contact equal in A0 and A1.
+- a1-xor-fault failed at first: the planted fault moved an Activ shape of a
+  filler cell, which merged with its neighbours' (0 differences). The fault
+  now goes into a logic cell; the step then passed with 3 Activ
+  differences.
+- A1 sign-off: 22 checks passed, among them equiv, frozen (nothing but
+  metal changed), routing, gatesim, crossings and structure. Failed: rtl
+  (A1's design description still called ahb_hresetn synchronous; corrected
+  since), antenna (the net named in the pending list, ratio 248 against
+  200), record (no ``runs/signoff.csv``), and z1's own misses (slack,
+  clocks, electrical, ir). The decks did not run.

@@ -14,12 +14,17 @@ file.
 
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
-the flow on the frozen outline reaches a routed database and GDS with 3
-global-route overflow markers and 31 detailed-route markers, and the bench
-passes on its final netlist (run z1). Sign-off on it still fails on setup
-and hold, slew and capacitance, clock slew, IR drop, 9 routing shorts and
-2 LVS shorts, and its DRC run did not finish; every miss stands in
-`signoff/pending`.
+the flow on the frozen outline reached a routed database and GDS with 3
+global-route overflow markers and 31 detailed-route markers (run z1), and
+every step of `make signoff` has now run on that database at least once:
+the sign-off command on A0 and on A1, the views, the scan shift, the
+four-state check, the floorplan check, the A1 ECO and the layer comparison.
+Sign-off still fails on setup and hold, slew and capacitance, clock slew,
+IR drop, 9 routing shorts, 2 LVS shorts, 13 DRC markers and the routed
+utilization (57.5%); every miss stands in `signoff/pending`. The grid, clock
+tree and mouth-buffer fixes for the IR drop, the clock slew and the
+electrical misses are in the flow, but their run (s4) stopped in the global
+route stage and has no routed database yet.
 
 ## Targets and measured results
 
@@ -29,16 +34,16 @@ and hold, slew and capacitance, clock slew, IR drop, 9 routing shorts and
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 55.9% (1,115,720 um2 of routed cells in the frozen core) | runs/d2 |
+| utilization, routed | 56% | 57.5% on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/z1 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
 | spare cells | 2 to 3% of cell area, within 150 um | 2.69%, 131 um | runs/p3 |
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
 | global route | no overflow | 3 overflow markers after the tree on the frozen outline | runs/t2, z1 |
-| static IR drop | 3% per rail | 5.87% VDD, 5.29% VSS | runs/z1 |
+| static IR drop | 3% per rail | 5.87% VDD, 5.29% VSS (0.21% and 0.15% with the rail stacks patched into z1, outside sign-off) | runs/z1 |
 | setup and hold, every mode and corner | no violation | setup -8.978 ns slow (one read cone with 12 ns slews), hold -0.198 ns fast | runs/z1 |
-| DRC, LVS, antennas | clean | antennas clean, 9 routing shorts, LVS 2 shorts, DRC deck not finished | runs/z1 |
+| DRC, LVS, antennas | clean | antennas clean, 9 routing shorts, LVS 2 shorts, DRC 11 M1.e and 2 NW.b1 | runs/z1 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -66,8 +71,10 @@ Open, each with its figure in `signoff/pending`:
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
-  and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`,
-  tried on the placed database only (run e1), not yet on a routed one.
+  and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
+  On z1's routed database the ECO, the layer comparison and its planted
+  fault pass, and A1's sign-off without the decks fails on z1's own misses,
+  one antenna after the ECO's reroute, and the missing run record.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
