@@ -13,6 +13,12 @@ figure.
 What it showed
 --------------
 
+Detailed placement (``placed.png`` of the stage ``9_dplace``, written by
+``flow/dplace.tcl``):
+
+.. image:: s4_placed.png
+   :width: 600
+
 .. list-table::
    :header-rows: 1
 
