@@ -15,6 +15,7 @@ aspect = 1.4
 aspect_tolerance = 0.01
 utilization_range = (45.0, 56.0)        # placed; the specification's 56% binds the routed database
 halo = 2.0
+halo_y = 2.5                            # N-well spacing to the SRAMs
 back_to_back = 10.0
 min_pin_channel = 40.0
 max_channel = 110.0                     # a taller gap is a logic region, not a channel
@@ -163,7 +164,7 @@ soft = [box_um(blockage.getBBox()) for blockage in block.getBlockages() if block
 cell_boxes = numpy.array([box_um(inst.getBBox()) for inst in cells])
 # Filler, placed in the final stage, fills every free site and is no placement.
 logic_boxes = numpy.array([box_um(inst.getBBox()) for inst in cells if not filler.match(inst.getMaster().getName())])
-keep_outs = [(f"halo of {name}", (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+keep_outs = [(f"halo of {name}", (box[0] - halo, box[1] - halo_y, box[2] + halo, box[3] + halo_y))
              for name, box in macro_boxes.items()] + [("blockage", box) for box in hard]
 rows = [(row.getName(), box_um(row.getBBox())) for row in block.getRows()]
 for label, box in keep_outs:

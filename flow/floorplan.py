@@ -140,6 +140,10 @@ max_channel = 110.0                     # a taller gap is a logic region, not a 
 channel_c_min = max_channel
 min_region = 40.0
 halo = 2.0
+# The SRAMs' N-well reaches 0.225 um past their north and south edges, and a row's N-well 0.39 um past its
+# VDD side. Rows therefore stop 2.5 um short of a macro's north and south edges, so that the P-well between
+# the two keeps its 1.8 um (NW.b1).
+halo_y = 2.5
 mouth_depth = 40.0
 
 # The power grid's Metal5 straps lie over the row boundaries 2 and 3 of every eighth row. A macro edge under
@@ -260,7 +264,18 @@ for name, x1, y1, x2, y2 in gaps:
         blockage(middle_left - mouth_depth, y1 + halo, middle_left, y2 - halo).setSoft()
     else:
         blockage(middle_right, y1 + halo, middle_right + mouth_depth, y2 - halo).setSoft()
-tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo_y}")
+
+# METAL1 KEEP-OUT AROUND MACROS
+# An SRAM's obstruction is one Metal1 rectangle, which the router spaces at the minimum 0.18 um, while the
+# layout holds a 2 um wide Metal1 bar along the edge that needs 0.22 um beside a long wire (M1.e). A 0.3 um
+# Metal1 obstruction round every macro keeps wires 0.48 um off.
+metal1 = block.getTech().findLayer("Metal1")
+metal1_margin = to_dbu(0.3)
+for macro in macros:
+    box = macro.getBBox()
+    odb.dbObstruction_create(block, metal1, box.xMin() - metal1_margin, box.yMin() - metal1_margin,
+                             box.xMax() + metal1_margin, box.yMax() + metal1_margin)
 
 # cut_rows sees only the macros, so rows that reach into a gap are split around it here.
 hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
