@@ -149,8 +149,12 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed.
+RECORD ?= 0
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+
 signoff-a0: $(B)/final.odb $(B)/final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
 
 signoff-scan: $(B)/final.odb
 	$(PYTHON) scripts/scan_shift.py --db $(B)/final.odb

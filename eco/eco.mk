@@ -72,4 +72,4 @@ a1-xor-fault: $(B)/final.gds
 	grep -E '^Activ .* [1-9][0-9]* differences' $(A1)/xor_fault.txt
 
 a1-signoff: a1-rtl $(A1)/1_synth.v $(A1)/final.odb $(A1)/final.gds
-	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)

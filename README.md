@@ -100,9 +100,10 @@ Other targets: `make dplace` (flow to detailed placement), `make grt`,
 every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
 whole sign-off: the command on A0, the views, the own checks on the final
-database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS` and
+database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
 `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass)
-are make variables. While the global route leaves any overflow, `make signoff
+and `RECORD` (1 has the sign-off command write its main figures to
+`runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
 ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
 
 ## Layout of the repository
