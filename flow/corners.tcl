@@ -20,11 +20,13 @@ if {[info exists ::env(THREADS)]} {
 set_thread_count $threads
 
 # DESIGN SETTINGS
-# The same layers and dont-use list as the placement stages (common.tcl).
+# The same layers and dont-use list as the placement stages (common.tcl), except that the delay cells are
+# free for hold repair. A dlygate4sd3_1 gives several buf_1 delays in 2.25 times the area; run s5's tree
+# took 4,104 buf_1 (29,785 um2) for hold without them.
 proc design_settings {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrbp* sg13g2_sdf*
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp* sg13g2_sdf*
     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 }
 

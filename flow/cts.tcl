@@ -270,6 +270,85 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The tree builder balances the branches below the clock gates coarsely. In run s5 their registers' mean
+# arrival at the fast corner ranged from 1.35 to 1.81 ns against 1.60 for all registers, and each path from
+# an early branch into a late one took hold buffers: 4,104 of them, 1.5% of the free core area. A branch that
+# arrives more than 0.05 ns ahead of the mean gets a buffer ahead of its gate, one a round, until it is within
+# that. Nested branches are measured again after their parent moved.
+proc gate_registers {gate} {
+  set pins {}
+  set pending [list [clock_cell_output $gate]]
+  while {[llength $pending] > 0} {
+    set output [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_*lgcp_* $master] || [string match clkload* [$load getName]]} continue
+      if {[$iterm getMTerm] eq [[$load getMaster] findMTerm CLK]} {
+        lappend pins "[$load getName]/CLK"
+      } elseif {[set next [clock_cell_output $load]] ne ""} {
+        lappend pending $next
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set vertex [lindex [[lindex [get_pins $name] 0] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk]} continue
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals clk $corner]]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : {}}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set pins [gate_registers $inst]
+    if {[llength $pins] > 0} { lappend gates [list $inst $pins] }
+  }
+}
+set gate_buffers 0
+for {set round 1} {$round <= 10} {incr round} {
+  set target [expr {[mean_clock_arrival clk fast] - 0.05}]
+  set delayed 0
+  foreach entry $gates {
+    lassign $entry gate pins
+    set mean [mean_arrival $pins fast]
+    if {$mean eq {} || $mean >= $target} continue
+    set clock_pin [$gate findITerm CLK]
+    set input [$clock_pin getNet]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+    set delayed_net [new_net clk_gate_${name}_delay$round]
+    lassign [$gate getLocation] x y
+    add_buffer clkbuf_gate_${name}_delay$round sg13g2_buf_2 [expr {$x / 1000.0}] [expr {$y / 1000.0}] $input $delayed_net
+    $clock_pin disconnect
+    $clock_pin connect $delayed_net
+    incr delayed
+  }
+  puts "gated branches, round $round: [format %.3f [expr {$target + 0.05}]] ns mean at the fast corner, $delayed gates delayed"
+  if {$delayed == 0} break
+  set gate_buffers [expr {$gate_buffers + $delayed}]
+  estimate_parasitics -placement
+}
+set out [open $summary a]
+puts $out "gated branches: $gate_buffers buffers ahead of clock gates"
+foreach entry $gates {
+  lassign $entry gate pins
+  puts $out "  [format %-48s [$gate getName]] [format %5d [llength $pins]] registers,\
+    mean [format %.3f [mean_arrival $pins fast]] ns fast"
+}
+close $out
+
 # SRAM LEAD
 # The macros' clock leads the registers' mean arrival at the slow corner by 0.6 to 0.8 ns. Clock to A_DOUT is
 # up to 6.56 ns there, so each 0.1 ns of lead is 0.1 ns more for the read capture. A_DIN holds up to 1.05 ns

@@ -90,7 +90,15 @@ if {$repair} {
   repair_timing -hold -hold_margin 0.05 -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   detailed_placement
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
+
+  # With overflow left after the incremental route, -end_incremental stops with GRT-0232 whatever
+  # -allow_congestion says (run s5, one marker at EQ1's pin edge from a repair net). The repaired placement
+  # is then routed again in full, which keeps the overflow and goes on.
+  if {[catch {global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+                -congestion_report_file $congestion} message]} {
+    puts "grt: incremental route stopped ($message); full global route of the repaired placement"
+    global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
+  }
 }
 
 # ANTENNAS
