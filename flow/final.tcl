@@ -51,3 +51,8 @@ if {[file exists $reports/drt_drc.rpt]} {
 set out [open $summary a]
 puts $out "detailed route DRC markers: $markers"
 close $out
+
+# PICTURE
+# Drawn offscreen, as in the placement stage, with the TopMetal1 straps left out.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -area [ord::get_die_area] -resolution 2.5 -display_option {Layers/TopMetal1 false} $reports/routed.png
