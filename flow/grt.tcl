@@ -81,22 +81,25 @@ if {$repair} {
   # kit flow's order, with an incremental route after each repair, failed at the estimate after the
   # antenna repair (run s4). The incremental route gets 5 congestion iterations: 50 went over the same
   # 3 markers that the full route left.
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -setup_margin 0.0 -verbose
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_timing -hold -hold_margin 0.05 -verbose
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  detailed_placement
-
-  # With overflow left after the incremental route, -end_incremental stops with GRT-0232 whatever
-  # -allow_congestion says (run s5, one marker at EQ1's pin edge from a repair net). The repaired placement
-  # is then routed again in full, which keeps the overflow and goes on.
-  if {[catch {global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-                -congestion_report_file $congestion} message]} {
+  # -start_incremental without -allow_congestion clears it for the router's own incremental routes inside
+  # the repairs as well. With overflow left, an incremental route can still stop with GRT-0232 (run s5 at
+  # -end_incremental, run s7 inside repair_design, one to four markers at macro pin rows). The repaired
+  # placement is then legalized and routed again in full, which keeps the overflow and goes on.
+  if {[catch {
+    global_route -start_incremental -allow_congestion
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin 0.0 -verbose
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin 0.05 -verbose
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
+  } message]} {
     puts "grt: incremental route stopped ($message); full global route of the repaired placement"
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    detailed_placement
     global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
   }
 }
@@ -104,7 +107,7 @@ if {$repair} {
 # ANTENNAS
 # A congested first pass leaves antennas to the detailed route stage.
 if {$repair} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
   check_placement -verbose
 }
 check_antennas -report_file $reports/grt_antennas.rpt
