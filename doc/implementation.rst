@@ -144,7 +144,12 @@ the memories within a unit are ordered by the numbers in their path
 (``u_sb0`` to ``u_sb4``, ``u_ir0`` to ``u_ir3``, ``g_bank[0]`` to
 ``g_bank[3]``).
 
-Every macro has a 2 um halo in which rows are cut. Each pin channel (a gap
+Rows are cut 2 um from a macro's west and east edges and 2.5 um from its
+north and south edges, because the SRAMs' N-well reaches 0.225 um past those
+edges and a row's N-well 0.39 um past its VDD side, and the P-well between
+them must keep 1.8 um. A 0.3 um Metal1 obstruction round each macro keeps
+wires off the 2 um Metal1 bar along the SRAMs' edges, which their abstract
+does not show. Each pin channel (a gap
 of 40 to 110 um between facing macros) has a soft placement blockage 40 um
 deep at its mouth on the middle column. Channel C is at least 110 um tall and
 belongs to the NW region.
