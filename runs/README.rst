@@ -218,3 +218,33 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - s4_grid_clock_regions.rst
+   * - s5
+     - 012092d
+     - global route repair (stopped, GRT-0232)
+     - -1.937 (global route, before repair); +0.001 (setup repair)
+     - -299.1 (global route, before repair)
+     - -0.192 (global route, before repair)
+     - 3 markers
+     - 
+     - 4,104 hold buffers after the tree (29,785 um2)
+     - s5_s7_hold_buffers_macro_edges.rst
+   * - s6
+     - 4470c83
+     - GDS; every sign-off step
+     - -1.171 (sign-off)
+     - -108.7 (sign-off)
+     - -0.183 (sign-off, slow); -0.048 (fast)
+     - 1 marker
+     - 13 markers (12 shorts); sign-off 2 shorts; drc clean
+     - 56.9% utilization (floorplan check)
+     - s5_s7_hold_buffers_macro_edges.rst
+   * - s7
+     - 0005fbf to 10_cts, c99bbc6 from the global route
+     - GDS (sign-off not run)
+     - -0.394 (global route, after repair)
+     - -22.1 (global route, after repair)
+     - -0.093 (global route, after repair)
+     - 4 markers
+     - 
+     - 1,073 hold cells after the tree (dlygate4sd3_1)
+     - s5_s7_hold_buffers_macro_edges.rst

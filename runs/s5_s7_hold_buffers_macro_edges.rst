@@ -186,3 +186,15 @@ that the ECO rerouted (``u_equalizer.floor_hit``, ratio 232.75 against 200).
 A trial of ``repair_antennas -jumper_only`` inside the ECO on z1's database
 found its one violation in each of 3 rounds, fixed none, and the detailed
 route after it left 3: the trial was not kept.
+
+Both decks ran to the end on s6: A0's drc passed with no marker (8,069 s at
+6 cores beside other jobs), A1's as well (7,931 s); the M1.e and NW.b1 of z1
+are gone. A1's LVS and IR passed. A1's rtl check failed: 3 of 105 outputs
+(``ahb_hrdata[22]``, ``[27]``, ``[30]``) and 1,076 register next states differ
+from A1's RTL, which is not yet diagnosed. The record check wrote
+runs/signoff.csv for A0; A1 was not run with ``--record``.
+
+Run s7 reached a GDS (``runs/s7_routed.png``, drawn by the final stage).
+Its global route stage passed the repairs with ``-allow_congestion`` on the
+incremental route (setup -0.394 ns, hold -0.093 ns after the repair and 5
+antenna rounds, on global-route parasitics); sign-off was not run on it.

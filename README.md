@@ -14,17 +14,16 @@ file.
 
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
-the flow on the frozen outline reached a routed database and GDS with 3
-global-route overflow markers and 31 detailed-route markers (run z1), and
-every step of `make signoff` has now run on that database at least once:
-the sign-off command on A0 and on A1, the views, the scan shift, the
-four-state check, the floorplan check, the A1 ECO and the layer comparison.
-Sign-off still fails on setup and hold, slew and capacitance, clock slew,
-IR drop, 9 routing shorts, 2 LVS shorts, 13 DRC markers and the routed
-utilization (57.5%); every miss stands in `signoff/pending`. The grid, clock
-tree and mouth-buffer fixes for the IR drop, the clock slew and the
-electrical misses are in the flow, but their run (s4) stopped in the global
-route stage and has no routed database yet.
+at 4470c83 the flow reached a routed database and GDS (run s6: 1 global-route
+overflow marker, 13 detailed-route markers), and every step of `make
+signoff` ran on it: the sign-off command on A0 and on A1, the views, the scan
+shift, the four-state check, the floorplan check, the A1 ECO and the layer
+comparison. Sign-off passes IR drop (0.10% and 0.12%), antennas, equivalence
+and gate-level simulation, and still fails on setup (-1.171 ns slow) and hold
+(-0.183 ns slow), slew and capacitance, clock slew on 11 pins, 2 routing and
+LVS shorts and the routed utilization (56.9%); every miss
+stands in `signoff/pending`. The clock-gate balancing and delay-cell hold
+repair of run s7 (at c99bbc6, the current flow) reached a GDS, not yet signed off. DRC is clean on A0 and A1.
 
 ## Targets and measured results
 
@@ -34,16 +33,16 @@ route stage and has no routed database yet.
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 57.5% on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/z1 |
+| utilization, routed | 56% | 56.9% on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s6 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.69%, 131 um | runs/p3 |
-| scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 113 on hclk; all chains shift | runs/p3, `make scan-shift` |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.37%, 108 um (routed) | runs/s6 |
+| scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 112 on hclk; all chains shift in the routed netlist | runs/s6, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 3 overflow markers after the tree on the frozen outline | runs/t2, z1 |
-| static IR drop | 3% per rail | 5.87% VDD, 5.29% VSS (0.21% and 0.15% with the rail stacks patched into z1, outside sign-off) | runs/z1 |
-| setup and hold, every mode and corner | no violation | setup -8.978 ns slow (one read cone with 12 ns slews), hold -0.198 ns fast | runs/z1 |
-| DRC, LVS, antennas | clean | antennas clean, 9 routing shorts, LVS 2 shorts, DRC 11 M1.e and 2 NW.b1 | runs/z1 |
+| global route | no overflow | 1 overflow marker (run s6), 4 (run s7), at macro pin rows | runs/s6, s7 |
+| static IR drop | 3% per rail | 0.10% VDD, 0.12% VSS | runs/s6 |
+| setup and hold, every mode and corner | no violation | setup -1.171 ns slow (305 endpoints), hold -0.183 ns slow, -0.048 ns fast | runs/s6 |
+| DRC, LVS, antennas | clean | antennas clean, 2 routing shorts (Metal5 at SB4's north edge), LVS 2 shorts, DRC clean (A0 and A1) | runs/s6 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
