@@ -129,11 +129,14 @@ foreach pin $sram_clock_pins {
 # builder places its buffers by geometry, and legalization moves a branch point that falls on a macro into
 # whichever channel is nearest. In run z1 the sample buffer's read tree for the flops in channel C was driven
 # from channel B: 3.2 mm of wire round the west stack for a span of 0.53 mm, and 972 ps of clock slew.
-# A region is the middle column or the gap between two macros of a stack at a given x. From the leaves up, a
-# clock buffer or gate whose loads lie in one region moves to their mean position when it lies elsewhere;
-# one whose loads lie in several moves to the middle column, at the mouth of the one channel that they
-# share with it, unless it is there already. A cell still on a macro always moves. A dummy load moves with
-# its driver.
+# A region is the middle column or the gap between two macros of a stack at a given x. Gaps on one side
+# whose spans overlap are one region, since the stacks are flush with the core's edges and the middle column
+# (the north-east corner, east of the two short macros, joins the gap below them). From the leaves up, a
+# clock buffer or gate whose loads lie in one region moves to their mean position when it lies elsewhere
+# or over 50 um from it; one whose loads lie in several moves to the middle column, at the mouth of the one
+# channel that they share with it, unless it is there already. A cell still on a macro always moves. A dummy
+# load moves with its driver. In run s8 the first rule missed the north-east corner, and a cell already in
+# its loads' region never moved: 258 clock cells stood over 100 um from their loads' mean.
 set stack_boxes {}
 set middle_x1 [$core xMin]
 set middle_x2 [$core xMax]
@@ -165,6 +168,35 @@ proc clock_region {x y} {
     }
   }
   return [list [expr {$x < $middle_x1 ? "W" : "E"}] $low $high]
+}
+
+proc same_region {a b} {
+  if {$a eq "M" || $b eq "M" || $a eq "X" || $b eq "X"} { return [expr {$a eq $b}] }
+  lassign $a side_a low_a high_a
+  lassign $b side_b low_b high_b
+  return [expr {$side_a eq $side_b && $low_a < $high_b && $low_b < $high_a}]
+}
+
+proc merge_regions {regions} {
+  set merged {}
+  foreach region $regions {
+    set joined 0
+    for {set i 0} {$i < [llength $merged]} {incr i} {
+      set other [lindex $merged $i]
+      if {[same_region $region $other]} {
+        if {$region ne "M" && $region ne "X"} {
+          set region [list [lindex $region 0] [expr {min([lindex $region 1], [lindex $other 1])}] \
+            [expr {max([lindex $region 2], [lindex $other 2])}]]
+        }
+        set merged [lreplace $merged $i $i]
+        set joined 1
+        break
+      }
+    }
+    lappend merged $region
+    if {$joined} { set merged [merge_regions $merged] }
+  }
+  return $merged
 }
 
 proc inst_center {inst} {
@@ -222,17 +254,18 @@ proc relocate_clock_cells {} {
         set regions [lsearch -all -inline -not -exact $regions X]
         if {[llength $regions] == 0} continue
       }
+      set regions [merge_regions $regions]
       set cx [expr {$sx / [llength $loads]}]
       set cy [expr {$sy / [llength $loads]}]
       lassign [inst_center $inst] x y
       set here [clock_region $x $y]
       set channels [lsearch -all -inline -not -exact $regions M]
       if {[llength $regions] == 1} {
-        if {$here eq [lindex $regions 0]} continue
+        if {[same_region $here [lindex $regions 0]] && abs($x - $cx) + abs($y - $cy) <= 50000} continue
         set tx $cx
         set ty $cy
       } else {
-        if {$here eq "M" || ([llength $channels] == 1 && $here eq [lindex $channels 0])} continue
+        if {$here eq "M" || ([llength $channels] == 1 && [same_region $here [lindex $channels 0]])} continue
         set tx [expr {min(max($cx, $middle_x1 + 5000), $middle_x2 - 5000)}]
         set ty $cy
         if {[llength $channels] == 1} {
@@ -256,10 +289,94 @@ proc relocate_clock_cells {} {
 relocate_clock_cells
 
 # LEGAL TREE
-# A channel's rows are closed in by macros, so a cell that finds no site there has to reach the middle
-# column, further than the placer's default search of 500 sites.
+# The channels are full, and the legalizer would move a clock cell that finds no free site there out of its
+# channel. Clock cells and their dummy loads are therefore placed first, each on the free site nearest to
+# where it was put, and held FIRM, so that the registers and logic are legalized around them. Nothing else
+# is fixed but the macros and the hard blockages between them.
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match delaybuf_* $name] ||
+        [string match sg13g2_*lgcp_* $master]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+}
+
+proc site_is_free {intervals x1 x2} {
+  foreach interval $intervals {
+    if {$x1 < [lindex $interval 1] && [lindex $interval 0] < $x2} { return 0 }
+  }
+  return 1
+}
+
+proc place_clock_cells {cells} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set taken [dict create]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row $rows {
+      lassign $row y
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set total 0
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach row $rows {
+      lassign $row row_y row_x1 row_x2 step orient
+      set dy [expr {abs($row_y - $y)}]
+      if {$best ne {} && $dy >= [lindex $best 0]} continue
+      set intervals [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+      set start [expr {$row_x1 + round(double($x - $row_x1) / $step) * $step}]
+      set start [expr {min(max($start, $row_x1), $row_x2 - $width)}]
+      for {set k 0} {$k < 400} {incr k} {
+        set found {}
+        foreach site [list [expr {$start + $k * $step}] [expr {$start - $k * $step}]] {
+          if {$site < $row_x1 || $site + $width > $row_x2} continue
+          if {[site_is_free $intervals $site [expr {$site + $width}]]} {
+            set found $site
+            break
+          }
+        }
+        if {$found ne {}} {
+          set cost [expr {$dy + abs($found - $x)}]
+          if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $found $row_y $orient]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "no free site for clock cell [$inst getName]"
+    }
+    lassign $best cost site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $site_y [list $site_x [expr {$site_x + $width}]]
+    set total [expr {$total + $cost}]
+  }
+  puts "clock cells placed first: [llength $cells], [format %.1f [expr {$total / 1000.0}]] um moved in all"
+}
+
 estimate_parasitics -placement
 repair_clock_nets
+place_clock_cells [clock_cells]
 set displacement {800 400}
 detailed_placement -max_displacement $displacement
 
@@ -427,6 +544,11 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
+foreach inst [clock_cells] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 report_design_area
 
 # TIMING
