@@ -373,6 +373,9 @@ edits = []            # (spare, role, points it joins)
 touched = set()
 
 
+joined = []          # (cell, pin, net) of every new connection
+
+
 def connect(inst, pin, net):
     iterm = inst.findITerm(pin)
     if iterm.getNet() is not None:
@@ -380,6 +383,7 @@ def connect(inst, pin, net):
         iterm.disconnect()
     iterm.connect(net)
     touched.add(net.getName())
+    joined.append((inst, pin, net))
 
 
 def output_net(inst, pin, name):
@@ -505,6 +509,35 @@ edits += [(seen_read, "change 2: FLOOR_SEEN read register, hclk", [pin_point(rea
           (value_nand, "change 2: read value", [centre(sync_second), centre(decode_nor)]),
           (value_nor, "change 2: read value", [centre(mask_nand), centre(value_nand)]),
           (read_mux, "change 2: read register load", [centre(seen_read), pin_point(driver(read_strobe))])]
+
+# LONG CONNECTIONS
+# A new gate input more than 500 um from its driver is fed through a pair of spare inverters at the middle
+# of the span, which splits the wire in two. Run s6's ECO left u_equalizer.floor_hit 1.45 mm long into its
+# NAND, and its Metal3 reached an antenna ratio of 232.75 against 200; a metal-only change can add no
+# diode. A synchronizer's first stage keeps its direct connection, since the crossing check wants one
+# register's output there.
+repeat_length = 500.0
+for inst, pin, net in list(joined):
+    source_pin = driver(net)
+    if not spare_pattern.match(inst.getName()) or pin in ("RESET_B", "CLK") or source_pin is None:
+        continue
+    if inst == sync_first or is_tie(net):
+        continue
+    start = pin_point(source_pin)
+    end = centre(inst)
+    if distance(start, end) <= repeat_length:
+        continue
+    middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+    first = take("inv", [middle])
+    second = take("inv", [centre(first)])
+    inverted = output_net(first, "Y", f"{net.getName()}_{inst.getName()}_n")
+    connect(first, "A", net)
+    repeated = output_net(second, "Y", f"{net.getName()}_{inst.getName()}")
+    connect(second, "A", inverted)
+    connect(inst, pin, repeated)
+    change = "change 1" if net == sign_hook or net == polarity or net == frame_odd else "change 2"
+    edits += [(first, f"{change}: repeater for {net.getName()}, {distance(start, end):.0f} um", [start, middle]),
+              (second, f"{change}: repeater for {net.getName()}", [centre(first), end])]
 
 for inst in protected:
     inst.setDoNotTouch(True)
