@@ -89,13 +89,14 @@ query and never creates, moves or resizes a cell:
   reset pin moves from the tie-high to the nearest net of their domain's
   reset tree.
 
-- A new gate input more than 500 um from its driver is fed through a pair
+- A new gate input more than 300 um from its driver is fed through a pair
   of spare inverters near the middle of the span, so that no new wire is
   longer than about half of it. A synchronizer's first stage keeps its
   direct connection. Run s6's A1, which had no such pair, left
   ``u_equalizer.floor_hit`` 1.45 mm long into its NAND, with a Metal3
   antenna ratio of 232.75 against 200, and a metal-only change can add no
-  diode.
+  diode. With a limit of 500 um, run s8's A1 still left ``floor_hit``
+  (479 um from its driver) at 225.27.
 
 With a routed input it runs ``global_route -start_incremental`` before the
 edits, destroys the wires of every touched net, and then runs
@@ -145,9 +146,8 @@ the farthest pin that the cell joins.
      - 88, 93, 106, 99, 141
 
 Change 1 takes one cell and change 2 takes 13 (four flops and nine
-gates). The table predates the repeaters: on run s8's placement the
-``floor_hit_take`` connection (1,452 um) gets ``spare_026_inv`` and
-``spare_037_inv``, which brings change 2 to 15 cells. The long net is ``floor_hit_take``: its A0 gate has no load, so
+gates). The table predates the repeaters, which add two inverters for
+each long connection. The long net is ``floor_hit_take``: its A0 gate has no load, so
 the placer left it beside the equalizer's valid flops at the east edge,
 about 1,000 um from ``floor_hit``.
 

@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import re
@@ -376,6 +377,10 @@ touched = set()
 joined = []          # (cell, pin, net) of every new connection
 
 
+def iterm_net(inst, pin):
+    return inst.findITerm(pin).getNet()
+
+
 def connect(inst, pin, net):
     iterm = inst.findITerm(pin)
     if iterm.getNet() is not None:
@@ -511,33 +516,37 @@ edits += [(seen_read, "change 2: FLOOR_SEEN read register, hclk", [pin_point(rea
           (read_mux, "change 2: read register load", [centre(seen_read), pin_point(driver(read_strobe))])]
 
 # LONG CONNECTIONS
-# A new gate input more than 500 um from its driver is fed through a pair of spare inverters at the middle
-# of the span, which splits the wire in two. Run s6's ECO left u_equalizer.floor_hit 1.45 mm long into its
-# NAND, and its Metal3 reached an antenna ratio of 232.75 against 200; a metal-only change can add no
-# diode. A synchronizer's first stage keeps its direct connection, since the crossing check wants one
-# register's output there.
-repeat_length = 500.0
+# A new gate input more than 300 um from its driver is fed through pairs of spare inverters, placed at
+# equal steps along the span so that no piece is longer than about 300 um. Run s6's ECO left
+# u_equalizer.floor_hit 1.45 mm long into its NAND, and its Metal3 reached an antenna ratio of 232.75
+# against 200; on run s8's database the same input, 479 um from its driver, still reached 225.27. A
+# metal-only change can add no diode. A synchronizer's first stage keeps its direct connection, since the
+# crossing check wants one register's output there.
+repeat_length = 300.0
 for inst, pin, net in list(joined):
     source_pin = driver(net)
     if not spare_pattern.match(inst.getName()) or pin in ("RESET_B", "CLK") or source_pin is None:
         continue
-    if inst == sync_first or is_tie(net):
+    if inst == sync_first or is_tie(net) or iterm_net(inst, pin) != net:
         continue
     start = pin_point(source_pin)
     end = centre(inst)
-    if distance(start, end) <= repeat_length:
-        continue
-    middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
-    first = take("inv", [middle])
-    second = take("inv", [centre(first)])
-    inverted = output_net(first, "Y", f"{net.getName()}_{inst.getName()}_n")
-    connect(first, "A", net)
-    repeated = output_net(second, "Y", f"{net.getName()}_{inst.getName()}")
-    connect(second, "A", inverted)
-    connect(inst, pin, repeated)
-    change = "change 1" if net == sign_hook or net == polarity or net == frame_odd else "change 2"
-    edits += [(first, f"{change}: repeater for {net.getName()}, {distance(start, end):.0f} um", [start, middle]),
-              (second, f"{change}: repeater for {net.getName()}", [centre(first), end])]
+    span = distance(start, end)
+    pieces = math.ceil(span / repeat_length)
+    change = "change 1" if net in (sign_hook, polarity, frame_odd) else "change 2"
+    feed = net
+    for step in range(1, pieces):
+        point = (start[0] + (end[0] - start[0]) * step / pieces, start[1] + (end[1] - start[1]) * step / pieces)
+        first = take("inv", [point])
+        second = take("inv", [centre(first)])
+        inverted = output_net(first, "Y", f"{net.getName()}_{inst.getName()}_n{step}")
+        connect(first, "A", feed)
+        feed = output_net(second, "Y", f"{net.getName()}_{inst.getName()}_{step}")
+        connect(second, "A", inverted)
+        edits += [(first, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}, {span:.0f} um", [point]),
+                  (second, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}", [centre(first)])]
+    if pieces > 1:
+        connect(inst, pin, feed)
 
 for inst in protected:
     inst.setDoNotTouch(True)
@@ -554,6 +563,8 @@ for inst, role, points in edits:
 change_one = sum(1 for _, role, _ in edits if role.startswith("change 1"))
 print(f"a1_eco: change 1 uses {change_one} spare, change 2 uses {len(edits) - change_one}; "
       f"{len(touched)} nets touched")
+if change_one > 30 or len(edits) - change_one > 30:
+    fail("a change takes more than 30 gates")
 
 # ROUTING
 # The wires of every touched net are destroyed and routed again; the rest of the routing stays.
