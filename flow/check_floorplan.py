@@ -290,9 +290,10 @@ check(not any("TopMetal2" in line for line in grid_script), "settings: the power
 
 
 # SCAN CHAINS
-# Each chain is traced from its scan input through buffers to its scan output.
+# Each chain is traced from its scan input through buffers to its scan output. Hold repair puts delay cells
+# on shift paths too (run s8's routed database broke every chain at one until they were followed).
 def is_buffer(inst):
-    return re.match(r"sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
+    return re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$", inst.getMaster().getName()) is not None
 
 
 def clock_port(iterm):
