@@ -1,0 +1,137 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(INPUT)
+design_settings
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+file mkdir $reports
+set summary $reports/eco_timing.rpt
+file delete $summary
+set block [ord::get_db_block]
+
+# NET AND CELL SNAPSHOTS
+# A net is routed again when any of its pins changed cell, master, place or orientation. Unchanged cells
+# are locked through the legalization, so that only new and resized cells move.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc cell_places {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $cells
+}
+
+set pins_before [net_pins $block]
+set cells_before [cell_places $block]
+
+# PARASITICS
+# The routed nets are extracted with the kit's rules, scaled by 1.12 at the slow corner and 0.88 at the
+# fast one, by the hand-off views' script. Each extraction runs in a session of its own: with the extraction
+# in this session the detailed route below stopped on non-orthogonal wires of port nets (DRT-1010, on run
+# s8's routed database).
+foreach corner {slow fast} {
+  exec env VIEW=spef CORNER=$corner INPUT=$::env(INPUT) OUTPUT=$reports/eco_$corner.spef \
+    openroad -no_init -no_splash -exit -threads $threads [file dirname [info script]]/views.tcl \
+    < /dev/null >@ stdout 2>@ stderr
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco_$corner.spef
+}
+proc heading {file text} {
+  set channel [open $file a]
+  puts $channel "\n$text"
+  close $channel
+}
+heading $summary "BEFORE THE ECO"
+report_corners $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+
+# GLOBAL ROUTE
+# The same layers and adjustments as the global route stage, so that the incremental route of the
+# changed nets sees the resources that the full route saw.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_global_routing_layer_adjustment TopMetal1 1.0
+global_route -start_incremental -allow_congestion
+
+# REPAIR
+# The order and margins of the global route stage: scan shift paths get electrical and hold repair, setup
+# repair runs in the functional mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.0 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+heading $summary "AFTER THE REPAIRS, BEFORE ROUTING"
+report_corners $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+
+# LONG WIRES
+# On the extracted nets repair_design can't rebuffer most long wires (RSZ-0075): in run s8 an o21ai_1
+# drove 1.2 mm and a nand2b_1 1.9 mm, 4.06 and 3.96 ns of slew against 2.51. Wires over 1 mm are split on
+# placement parasitics, last, so that the timing repairs above kept the extracted values. On run s8's
+# routed database that took 346 buffers on 338 nets; a limit of 500 um would take 2,048.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The wires of every changed net are destroyed and routed again; the rest of the routing stays.
+set pins_after [net_pins $block]
+set changed 0
+dict for {name items} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $changed nets to route"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+
+# The detailed route settings of the detailed route stage.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db $::env(OUTPUT)
