@@ -1,0 +1,134 @@
+S8 to S10: clock cells, route ECO, A1 repeaters
+===============================================
+
+- s8: a clean checkout of 8ca10df (the s7 flow), ``make signoff THREADS=8
+  ALLOW_OVERFLOW=1 RECORD=1`` from an empty build folder, one command from
+  synthesis to A1's sign-off.
+- s9: the clock tree change below (746a6f3) on s8's databases up to
+  ``9_dplace`` (same inputs, kept by their content stamps); tree and global
+  route at 4 threads, the rest at 8; then the A0 and A1 sign-off steps side
+  by side in two copies of the build folder. The flow files equal 12ff589.
+- s10: s9's databases up to ``11_mouths`` with one change in the global
+  route stage (wires over 1 mm split by ``repair_design``), to global and
+  detailed route only.
+
+Run s8 end to end
+-----------------
+
+Synthesis to GDS took 87 minutes, A0's sign-off 67 (DRC 62 of them), and
+every step of ``make signoff`` ran in the one command. The flow's own final
+report gave setup -1.102 ns and hold -0.054 ns (nominal extraction), and 4
+detailed-route markers. Sign-off on A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run s6
+     - run s8
+   * - setup, slow
+     - -1.171 ns, 305 endpoints
+     - -1.616 ns, 415 endpoints (``u_ingest.advanced_reg`` to
+       ``hold_event_reg``)
+   * - hold
+     - -0.183 ns slow (SB4 ``A_DIN[9]``)
+     - -0.018 ns fast (one ``SCD``), slow and typical met
+   * - slew, capacitance (slow)
+     - 191, 99 pins
+     - 174, 86 pins
+   * - clock slew, typical
+     - 461.68 ps, 11 pins
+     - 319.34 ps, 7 pins (``u_sample_buffer.req_wdata[47]_reg``)
+   * - routing, LVS
+     - 2 shorts
+     - 1 Metal5 short (``net10192`` with ``u_corr_bank.acc_q[167]``)
+   * - antenna
+     - pass
+     - ``net10627`` at ``mouth_east0_34/A``, ratio 233.53
+   * - IR drop
+     - 0.10%, 0.12%
+     - 0.096%, 0.108%
+   * - utilization (own check)
+     - 56.9%
+     - 56.5%
+   * - DRC
+     - clean
+     - clean
+
+The floorplan check broke every scan chain at a hold repair
+``dlygate4sd3_1`` (207 failures from the trace alone) while the scan shift
+simulation passed; it now follows delay cells (fd4d5cf) and fails only on
+utilization.
+
+Clock cells far from their loads (s8, s9)
+-----------------------------------------
+
+A probe on s8's ``10_cts`` found 258 of 1,789 clock buffers and gates more
+than 100 um (Manhattan) from the mean of their loads. The leaf that clocks
+SB4's ``dout[28..31]`` registers and ``req_men[4]`` stood at x = 793.9 um,
+430 um east of its five registers, which run s6 had shown at 462 ps of
+clock slew. Two rules of the relocation caused most of it:
+
+- a cell already in its loads' region never moved, and the middle column is
+  one region 1,591 um tall;
+- two gaps on one side whose spans overlap counted as two regions, so the
+  north-east corner (east of the two short IR macros, joined to the gap
+  below them) was split, and the leaves of ``u_corr_bank``'s group 1 gate
+  stayed in the middle column, about 480 um from their registers.
+
+Fix (746a6f3): overlapping gaps on one side are one region, a cell in its
+loads' region moves to their mean when it is more than 50 um away, and
+every clock cell and dummy load is put on the nearest free site and held
+FIRM while the logic is legalized round it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run s8
+     - run s9
+   * - clock cells over 100 um from their loads
+     - 258
+     - 46 (nodes at channel mouths, as the rules intend)
+   * - hold cells inserted
+     - 1,073
+     - 1,008
+   * - WNS, TNS (placement parasitics)
+     - -0.780, -1.692 ns
+     - +0.051, 0.000 ns
+
+Route ECO on s8's routed database
+---------------------------------
+
+``flow/eco.tcl`` extracts the routed nets per corner, repairs on them and
+routes the changed nets again. On s8's ``13_drt``::
+
+    BEFORE THE ECO                    worst slack max -1.665   min -0.073
+    AFTER THE REPAIRS, BEFORE ROUTING worst slack max -0.272   min +0.051
+    [INFO RSZ-0075] makeBufferedNet failed for driver _089619_/X   (over 1,000 times)
+    eco: 485 cells added, 1501 nets to route
+
+The timing after repair counts the changed nets without parasitics. With
+the extraction in the same session the detailed route stopped at once on
+non-orthogonal wires of port nets (DRT-1010); extracted in sessions of
+their own, it ran, but the rerouted nets crossed the macros on Metal4
+(shorts with their ``VDD!`` and ``VSS!`` pins) and the markers went 27,808,
+5,831, 5,238, 3,722 and down to 2,978 after ten rounds, when the run was
+stopped. The stage stays in the repository, off by default
+(``ROUTE_ECO=1``).
+
+A1 repeaters
+------------
+
+s6's A1 failed the antenna rule on ``u_equalizer.floor_hit`` (Metal3,
+232.75). ``floor_hit`` (driver near x = 1,108 um, y = 242 um) and
+``floor_hit_take`` (x = 2,218 um, y = 1,058 um) are 1.9 mm apart, so the
+NAND that joins them has a long input wherever it stands. With one pair of
+spare inverters on inputs over 500 um, s8's A1 still had ``floor_hit``,
+479 um from its driver, at 225.27. With pairs every 300 um of span
+(ae96fdd) change 2 takes 25 spares: one pair on ``floor_hit``, four on
+``floor_hit_take`` and one on the NAND's output to the sticky mux. On s8's
+database the ECO's ``check_antennas`` then listed only A0's ``net10627``, and
+A1's rtl and crossings checks passed. s6's A1 rtl failure (``ahb_hrdata[22]``,
+``[27]``, ``[30]``) did not recur on s8's database with either version of
+the script; its cause was not found.
