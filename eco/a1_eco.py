@@ -282,6 +282,7 @@ tag_match = tag_match[0]
 
 
 # RESETS
+fanout_limit = 8
 def reset_root(net):
     while driver(net) is not None and is_buffer(driver(net).getInst()):
         net = driver(net).getInst().findITerm("A").getNet()
@@ -293,11 +294,12 @@ hclk_reset = reset_root(block.findInst("u_cdc_bridge.clear_tgl_reg").findITerm("
 
 
 def reset_net_near(root, point):
-    # A net of the reset's buffer tree, the one with a load nearest to the point
+    # A net of the reset's buffer tree with a free load, the one with a load nearest to the point. The kit's
+    # fanout limit is 8: run s9's A1 hung two spare flops on reset nets that had 8 loads already.
     best = None
     for net in block.getNets():
         pins = [iterm for iterm in loads(net) if iterm.getMTerm().getName() == "RESET_B"]
-        if not pins or reset_root(net) != root:
+        if not pins or len(loads(net)) >= fanout_limit or reset_root(net) != root:
             continue
         for iterm in pins:
             gap = distance(pin_point(iterm), point)
@@ -550,6 +552,12 @@ for inst, pin, net in list(joined):
 
 for inst in protected:
     inst.setDoNotTouch(True)
+
+# Nets that the changes load beyond the fanout limit
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is not None and driver(net) is not None and len(loads(net)) > fanout_limit:
+        print(f"a1_eco: {name} drives {len(loads(net))} loads, over the fanout limit of {fanout_limit}")
 
 # REPORT
 print(f"a1_eco: TX2 polarity {polarity.getName()} from {polarity_flop.getName()}, "
