@@ -107,7 +107,10 @@ $(eval $(call route_stage,11_mouths,$(B)/10_cts.odb,flow/mouths.py))
 # ALLOW_OVERFLOW=1 lets a congested global route go on to detailed routing (a first pass's figures).
 ALLOW_OVERFLOW ?= 0
 export ALLOW_OVERFLOW
-$(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)))
+# GRT_MAX_WIRE_UM splits longer wires in the global route stage's electrical repair (off when empty).
+GRT_MAX_WIRE_UM ?=
+export GRT_MAX_WIRE_UM
+$(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) GRT_MAX_WIRE_UM=$(GRT_MAX_WIRE_UM)))
 $(eval $(call route_stage,13_drt,$(B)/12_grt.odb,flow/drt.tcl))
 # Repairs on the extracted routing, with an incremental route of the nets that they change. ROUTE_ECO=1
 # puts the stage between the detailed route and the final stage. It is off by default: on run s8's routed

@@ -69,6 +69,13 @@ if {$markers > 0} {
   puts "global route left $markers overflow markers; ALLOW_OVERFLOW=1 goes on"
 }
 set repair [expr {$markers <= $max_repair_markers}]
+
+# GRT_MAX_WIRE_UM also splits every wire longer than that in the electrical repair (run s10: 1000, 685
+# buffers on 609 nets). Off by default until a signed-off run shows its worth.
+set max_wire {}
+if {[info exists ::env(GRT_MAX_WIRE_UM)] && $::env(GRT_MAX_WIRE_UM) ne ""} {
+  set max_wire [list -max_wire_length $::env(GRT_MAX_WIRE_UM)]
+}
 if {$repair} {
   # REPAIR
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
@@ -88,7 +95,7 @@ if {$repair} {
   if {[catch {
     global_route -start_incremental -allow_congestion
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20 {*}$max_wire
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin 0.0 -verbose
     unset_case_analysis [get_ports {scan_en scan_mode}]
