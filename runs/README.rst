@@ -248,3 +248,23 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 1,073 hold cells after the tree (dlygate4sd3_1)
      - s5_s7_hold_buffers_macro_edges.rst
+   * - s8
+     - 8ca10df, clean checkout, ``make signoff``
+     - every sign-off step in one command
+     - -1.616 (sign-off)
+     - -136.1 (sign-off)
+     - -0.018 (sign-off, fast); slow and typical met
+     - 4 markers
+     - 4 markers; sign-off 1 short; drc clean
+     - 56.5% utilization (floorplan check)
+     - s8_s10_clock_cells_route_eco.rst
+   * - s9
+     - 746a6f3 tree (flow files as 12ff589)
+     - GDS; A0 and A1 sign-off
+     - -2.884 (sign-off)
+     - -166.0 (sign-off)
+     - -0.066 (sign-off, slow)
+     - 1 marker
+     - 12 markers; sign-off 1 short; drc clean
+     - 56.3% utilization (floorplan check)
+     - s8_s10_clock_cells_route_eco.rst

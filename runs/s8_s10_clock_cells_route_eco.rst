@@ -15,8 +15,11 @@ S8 to S10: clock cells, route ECO, A1 repeaters
 Run s8 end to end
 -----------------
 
-Synthesis to GDS took 87 minutes, A0's sign-off 67 (DRC 62 of them), and
-every step of ``make signoff`` ran in the one command. The flow's own final
+Synthesis to GDS took 87 minutes and A0's sign-off 67 (DRC 62 of them);
+the whole command took about four hours beside the other runs of this
+record, and ended ``signoff: 6 passed, 3 failed`` (A0's and A1's sign-off,
+and the floorplan check, which then still broke the scan chains at delay
+cells). A1's sign-off on s8 (the ECO script of 8ca10df) passed DRC and LVS. The flow's own final
 report gave setup -1.102 ns and hold -0.054 ns (nominal extraction), and 4
 detailed-route markers. Sign-off on A0:
 
@@ -132,3 +135,63 @@ database the ECO's ``check_antennas`` then listed only A0's ``net10627``, and
 A1's rtl and crossings checks passed. s6's A1 rtl failure (``ahb_hrdata[22]``,
 ``[27]``, ``[30]``) did not recur on s8's database with either version of
 the script; its cause was not found.
+
+Run s9 (the current flow)
+-------------------------
+
+The tree change did not carry through to setup. The global route stage
+ended at -0.621 ns and -0.209 ns (s8: -0.394 and -0.093), the final stage's
+own report at -1.914 ns with 12 detailed-route markers (s8: -1.102, 4).
+Sign-off on A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run s9
+   * - setup, slow
+     - -2.884 ns, 364 endpoints, 166 ns in all
+   * - hold, slow
+     - -0.066 ns, SB4 ``A_DIN[9]`` (fast and typical met)
+   * - slew, capacitance
+     - 198 and 86 pins at slow; SB4 ``A_ADDR[2]`` 0.649 ns typical
+   * - clock slew, typical
+     - 371.61 ps, 6 pins
+   * - routing, LVS
+     - 1 Metal5 short at SB4's north edge (``net10036`` with
+       ``u_sample_buffer.u_sb4.macro_dout[38]``)
+   * - antenna, IR drop
+     - clean; 0.10%, 0.15%
+   * - DRC
+     - clean (4,618 s)
+   * - utilization
+     - 56.3%
+
+The worst path shows the class of most misses::
+
+    9  0.568  1.801  1.275   7.037 ^ fanout9934/X (sg13g2_buf_2)
+    2  0.391  3.793  4.173  11.210 v _070675_/Y (sg13g2_nand2_1)
+    1  0.068  1.249  2.027  13.238 ^ _070679_/Y (sg13g2_nand4_1)
+                                 -1.914   slack (VIOLATED)   (final stage, nominal extraction)
+
+A two-input NAND of the EQ store's read mux drives 0.39 pF across the
+east stack's channel. The clock slew misses are the sample buffer's
+request registers, which the tree builder hung straight on a node that the
+relocation keeps at the middle column's mouth (``clkbuf_4_6_0`` of
+``req_clk``, loads spread over 500 x 580 um).
+
+A1 on s9's database (the ECO of 12ff589, in a copy of the build folder):
+the layer comparison and its planted fault pass, the ECO's detailed route
+left no marker and ``check_antennas`` none. Sign-off passed frozen, routing
+(the A0 short is gone from A1), LVS, antenna and rtl; it found
+fanout 9 on two reset nets, which the nearest-tap rule had loaded with a
+spare flop each. With reset taps limited to nets under 8 loads (f9f3cdb)
+and the ECO run again on s9's database, ``signoff --only
+timing,rtl,antenna,frozen,routing`` left the same electrical, slack and
+clock misses as A0 and nothing else.
+
+.. image:: s9_routed.png
+   :width: 600
+
+Run s9's routed layout (reports/routed.png of the final stage, TopMetal1
+left out).

@@ -1,16 +1,16 @@
 name,figure,value
 harwich_sfn,bench_eq_latency_cycles,10
 harwich_sfn,bench_frame_cycles,75000
-harwich_sfn,cell_area_um2,1.1352e+06
+harwich_sfn,cell_area_um2,1.12202e+06
 harwich_sfn,core_area_um2,3.54356e+06
 harwich_sfn,die_area_um2,3.6266e+06
-harwich_sfn,excepted_endpoints,2290
+harwich_sfn,excepted_endpoints,2286
 harwich_sfn,exceptions,8
-harwich_sfn,hold_slack_ns,-0.182879
+harwich_sfn,hold_slack_ns,-0.065983
 harwich_sfn,max_delays_ns,68.333
 harwich_sfn,period_ns,8.333
-harwich_sfn,power_mw,58.2052
-harwich_sfn,setup_slack_ns,-1.17098
+harwich_sfn,power_mw,57.5362
+harwich_sfn,setup_slack_ns,-2.88351
 harwich_sfn,synth_cells,56946
-harwich_sfn,timed_endpoints,30844
-harwich_sfn,wire_length_um,4.95432e+06
+harwich_sfn,timed_endpoints,30842
+harwich_sfn,wire_length_um,4.88742e+06

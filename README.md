@@ -14,16 +14,17 @@ file.
 
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
-at 4470c83 the flow reached a routed database and GDS (run s6: 1 global-route
-overflow marker, 13 detailed-route markers), and every step of `make
-signoff` ran on it: the sign-off command on A0 and on A1, the views, the scan
-shift, the four-state check, the floorplan check, the A1 ECO and the layer
-comparison. Sign-off passes IR drop (0.10% and 0.12%), antennas, equivalence
-and gate-level simulation, and still fails on setup (-1.171 ns slow) and hold
-(-0.183 ns slow), slew and capacitance, clock slew on 11 pins, 2 routing and
-LVS shorts and the routed utilization (56.9%); every miss
-stands in `signoff/pending`. The clock-gate balancing and delay-cell hold
-repair of run s7 (at c99bbc6, the current flow) reached a GDS, not yet signed off. DRC is clean on A0 and A1.
+at 8ca10df, `make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1` ran from
+synthesis through every sign-off step in one command (run s8: GDS in 87
+minutes, A0's sign-off in 67). The current flow (run s9, with the clock
+cells placed first) passes DRC, antennas, IR drop (0.10% and 0.15%),
+equivalence, the rtl check and gate-level simulation, and still fails on
+setup (-2.884 ns slow, a nand2_1 driving a long wire in the EQ store's read
+mux), hold (-0.066 ns slow into an SRAM input), slew and capacitance, clock
+slew on 6 pins, one Metal5 short at SB4's north edge (and LVS with it) and
+the routed utilization; every miss stands in `signoff/pending`. A1 on run
+s9's database passes its layer comparison, frozen, rtl, routing and
+antenna checks and shares A0's timing misses.
 
 ## Targets and measured results
 
@@ -33,16 +34,16 @@ repair of run s7 (at c99bbc6, the current flow) reached a GDS, not yet signed of
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 56.9% on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s6 |
+| utilization, routed | 56% | 56.5% (run s8, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s8 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.37%, 108 um (routed) | runs/s6 |
-| scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 on clk, 112 on hclk; all chains shift in the routed netlist | runs/s6, `make signoff-scan` |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.38%, 108 um (routed) | runs/s8 |
+| scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 or 921 on clk, 112 on hclk; all chains shift in the routed netlist | runs/s8, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 1 overflow marker (run s6), 4 (run s7), at macro pin rows | runs/s6, s7 |
-| static IR drop | 3% per rail | 0.10% VDD, 0.12% VSS | runs/s6 |
-| setup and hold, every mode and corner | no violation | setup -1.171 ns slow (305 endpoints), hold -0.183 ns slow, -0.048 ns fast | runs/s6 |
-| DRC, LVS, antennas | clean | antennas clean, 2 routing shorts (Metal5 at SB4's north edge), LVS 2 shorts, DRC clean (A0 and A1) | runs/s6 |
+| global route | no overflow | 1 overflow marker after the first route (run s9), 4 (run s8), at macro pin rows | runs/s8, s9 |
+| static IR drop | 3% per rail | 0.10% VDD, 0.15% VSS | runs/s9 |
+| setup and hold, every mode and corner | no violation | setup -2.884 ns slow (364 endpoints), hold -0.066 ns slow (1 endpoint); run s8: -1.616 ns, hold -0.018 ns fast | runs/s9, s8 |
+| DRC, LVS, antennas | clean | DRC clean (A0 and A1); antennas clean; 1 Metal5 short at SB4's north edge and the LVS short it makes | runs/s9 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -64,16 +65,21 @@ Open, each with its figure in `signoff/pending`:
 - routing: no net can cross a macro stack north to south, so every pin
   channel opens only into the middle column. Mouth buffers, the router's
   Metal5 over the macros, taller channels and moving stray repair buffers
-  out of them took the overflow after the tree from 7,228 (run r3) to 3
-  markers (trial t2, run z1), and the detailed route to 31 markers (z1);
-  timing, electrical limits and IR drop on that route are still missed;
+  out of them took the overflow after the tree from 7,228 (run r3) to 1
+  marker after the first route (run s9), and the detailed route to one
+  Metal5 short at a macro's north edge (runs s8 and s9);
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
   and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
-  On z1's routed database the ECO, the layer comparison and its planted
-  fault pass, and A1's sign-off without the decks fails on z1's own misses,
-  one antenna after the ECO's reroute, and the missing run record.
+  On run s9's routed database the ECO takes 1 spare for change 1 and 25 for
+  change 2 (13 for the logic, 12 inverters that split its long wires), the
+  layer comparison and its planted fault pass, and A1's sign-off fails only
+  on A0's own timing and electrical misses.
+- timing after routing: most setup, slew and capacitance misses are weak
+  gates and flops on long wires through the pin channels; a route ECO stage
+  (`ROUTE_ECO=1`) repairs them on the extracted nets but its reroute does
+  not yet converge, so it is off by default.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -100,7 +106,8 @@ every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
 whole sign-off: the command on A0, the views, the own checks on the final
 database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
-`ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass)
+`ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass),
+`ROUTE_ECO` (1 puts the route ECO stage, `make route-eco`, before the final stage)
 and `RECORD` (1 has the sign-off command write its main figures to
 `runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
 ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
