@@ -182,8 +182,9 @@ relocation keeps at the middle column's mouth (``clkbuf_4_6_0`` of
 
 A1 on s9's database (the ECO of 12ff589, in a copy of the build folder):
 the layer comparison and its planted fault pass, the ECO's detailed route
-left no marker and ``check_antennas`` none. Sign-off passed frozen, routing
-(the A0 short is gone from A1), LVS, antenna and rtl; it found
+left no marker and ``check_antennas`` none. Sign-off (25 passed; DRC in 4,282 s) passed frozen, DRC, routing (the A0
+short is gone from A1), LVS, antenna and rtl, and wrote A1's rows of
+``runs/signoff.csv``; it found
 fanout 9 on two reset nets, which the nearest-tap rule had loaded with a
 spare flop each. With reset taps limited to nets under 8 loads (f9f3cdb)
 and the ECO run again on s9's database, ``signoff --only
