@@ -107,7 +107,8 @@ netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
 whole sign-off: the command on A0, the views, the own checks on the final
 database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
 `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass),
-`ROUTE_ECO` (1 puts the route ECO stage, `make route-eco`, before the final stage)
+`ROUTE_ECO` (1 puts the route ECO stage, `make route-eco`, before the final stage),
+`GRT_MAX_WIRE_UM` (splits longer wires in the global route stage's repair; empty by default)
 and `RECORD` (1 has the sign-off command write its main figures to
 `runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
 ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
