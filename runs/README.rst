@@ -268,3 +268,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 12 markers; sign-off 1 short; drc clean
      - 56.3% utilization (floorplan check)
      - s8_s10_clock_cells_route_eco.rst
+   * - s10
+     - 0874a5a, ``GRT_MAX_WIRE_UM=1000``, s9's databases to ``11_mouths``
+     - detailed route
+     - -0.502 (global route, after repair)
+     - -48.4 (global route, after repair)
+     - -0.387 (global route, after repair)
+     - 1 marker; full reroute after GRT-0229
+     - 8 markers before the antenna rounds
+     - 685 buffers on 609 long wires
+     - s8_s10_clock_cells_route_eco.rst

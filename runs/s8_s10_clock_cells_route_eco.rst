@@ -196,3 +196,34 @@ clock misses as A0 and nothing else.
 
 Run s9's routed layout (reports/routed.png of the final stage, TopMetal1
 left out).
+
+Run s10: long wires split at the global route
+---------------------------------------------
+
+``make drt GRT_MAX_WIRE_UM=1000`` on s9's databases up to ``11_mouths`` (4
+threads). The electrical repair of the global route stage found 594 wires
+over 1 mm and put 685 buffers on 609 nets. Its incremental route then
+stopped (GRT-0229, an edge usage of 65,535), and the stage's fallback
+routed the repaired placement again in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run s9
+     - run s10
+   * - global route, after repair: setup WNS, TNS
+     - -0.621, -13.2 ns
+     - -0.502, -48.4 ns
+   * - global route, after repair: hold WNS
+     - -0.209 ns
+     - -0.387 ns
+   * - slew, capacitance, fanout misses (global route estimate)
+     - 17, 22, 9
+     - 14, 19, 4
+   * - detailed route markers after the first 20 rounds
+     - 11
+     - 8
+   * - nets over the antenna rule after the detailed route
+     - 3
+     - 38 (4 after the first repair round)
