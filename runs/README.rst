@@ -270,11 +270,11 @@ own reports at the slow corner unless the column says otherwise. A record
      - s8_s10_clock_cells_route_eco.rst
    * - s10
      - 0874a5a, ``GRT_MAX_WIRE_UM=1000``, s9's databases to ``11_mouths``
-     - detailed route
-     - -0.502 (global route, after repair)
-     - -48.4 (global route, after repair)
-     - -0.387 (global route, after repair)
+     - final; sign-off timing only
+     - -1.897 (sign-off timing)
+     - -115 (sign-off timing)
+     - -0.166 (sign-off timing, fast); -0.044 slow
      - 1 marker; full reroute after GRT-0229
-     - 8 markers before the antenna rounds
-     - 685 buffers on 609 long wires
+     - 18 markers (final stage)
+     - 685 buffers on 609 long wires; 86 slew, 17 capacitance pins
      - s8_s10_clock_cells_route_eco.rst

@@ -227,3 +227,34 @@ routed the repaired placement again in full.
    * - nets over the antenna rule after the detailed route
      - 3
      - 38 (4 after the first repair round)
+
+The final stage's own report gave setup -1.543 ns, hold -0.241 ns and 18
+detailed-route markers (s9: -1.914, -0.133, 12). ``signoff run ... --only
+timing`` on s10's final database (the only sign-off run on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run s9
+     - run s10
+   * - setup, slow
+     - -2.884 ns, 364 endpoints, 166 ns
+     - -1.897 ns, 298 endpoints, 115 ns (``u_equalizer.s1_digits_i[6]_reg``
+       to ``s2_w_q[47]_reg``)
+   * - hold
+     - -0.066 ns slow (1 endpoint)
+     - -0.044 ns slow (3), -0.075 ns typical (10), -0.166 ns fast (26),
+       into the sample buffer's request and SRAM write data
+   * - slew, capacitance (slow)
+     - 198, 86 pins
+     - 86, 17 pins
+   * - clock slew, typical
+     - 371.61 ps, 6 pins
+     - 436.78 ps, 6 pins
+
+Splitting the long wires halves the electrical misses and a third of the
+setup loss, and costs hold on the paths into the sample buffer's request
+registers, whose clock is the late, slow node named above. It is not the
+default yet: the hold misses need their own fix, and layout, decks and A1
+have not run on s10.
