@@ -89,7 +89,7 @@ dplace: $(B)/9_dplace.odb
 # ROUTING STAGES
 # From the clock tree on, each stage times the slow and the fast corner, set up in flow/corners.tcl.
 .PHONY: cts grt drt route-eco final gds
-ROUTE_INPUTS  = flow/corners.tcl flow/repair.tcl $(PHYSICAL_INPUTS)
+ROUTE_INPUTS  = flow/corners.tcl flow/layer_rc.tcl flow/repair.tcl $(PHYSICAL_INPUTS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define route_stage

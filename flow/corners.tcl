@@ -23,8 +23,17 @@ set_thread_count $threads
 # The same layers and dont-use list as the placement stages (common.tcl), except that the delay cells are
 # free for hold repair. A dlygate4sd3_1 gives several buf_1 delays in 2.25 times the area; run s5's tree
 # took 4,104 buf_1 (29,785 um2) for hold without them.
+# The kit's wire values came from other designs, and the extraction of run s10 gave Metal5, the only signal
+# layer over the macros, more than twice the kit's capacitance (0.186 against 0.086 fF/um), and each cut 20
+# ohm against 2. On nets of eight loads with most of their wire on Metal5, the global route's estimate was
+# 0.11 pF against 0.25 extracted, and repair left sg13g2_buf_1 fanout buffers driving them (1.4 ns each, on
+# the worst path of run s10). The routing layers and cuts therefore take the values fitted to that
+# extraction (layer_rc.tcl), with the extraction's corner scale on capacitance.
+source [file dirname [info script]]/layer_rc.tcl
+
 proc design_settings {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  fitted_layer_rc
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp* sg13g2_sdf*
     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}

@@ -82,32 +82,42 @@ if {$repair} {
   # One setup pass only: removing rebuffer chains inside the incremental route crashes the router (signal
   # 11 in removeNet, trial t2), and t2's single pass ended at +0.005 ns.
   # The mouth pass after the clock tree adds buffers with up to 32 loads and long branches, which run
-  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first. Both
-  # repairs run inside one incremental route on the full route's parasitics, as the setup and hold repair
-  # did in run z1. A parasitics estimate inside an incremental route fails (EST-0005, run s4), and the
-  # kit flow's order, with an incremental route after each repair, failed at the estimate after the
-  # antenna repair (run s4). The incremental route gets 5 congestion iterations: 50 went over the same
-  # 3 markers that the full route left.
+  # d2 showed over the fanout, slew and capacitance limits, so the electrical repair comes first, in the
+  # setup repair's route. A parasitics estimate inside an incremental route fails (EST-0005, run s4), so it
+  # runs after each route has ended. The incremental route gets 5 congestion iterations: 50 went over the
+  # same 3 markers that the full route left.
   # -start_incremental without -allow_congestion clears it for the router's own incremental routes inside
   # the repairs as well. With overflow left, an incremental route can still stop with GRT-0232 (run s5 at
   # -end_incremental, run s7 inside repair_design, one to four markers at macro pin rows). The repaired
   # placement is then legalized and routed again in full, which keeps the overflow and goes on.
-  if {[catch {
-    global_route -start_incremental -allow_congestion
+  # The setup and the hold repair run in incremental routes of their own. In run s10 the first stopped with
+  # GRT-0229 (an edge usage of 65535) after the setup repair, and the full route that followed left the hold
+  # repair out: 26 endpoints missed hold at the fast corner in sign-off.
+  proc repair_in_route {name body} {
+    global congestion
+    if {[catch {
+      global_route -start_incremental -allow_congestion
+      uplevel #0 $body
+      detailed_placement
+      global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
+    } message]} {
+      puts "grt: incremental route of the $name repair stopped ($message); full global route of the repaired placement"
+      set_case_analysis 0 [get_ports {scan_en scan_mode}]
+      detailed_placement
+      global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
+    }
+    estimate_parasitics -global_routing
+  }
+  repair_in_route setup {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -cap_margin 20 {*}$max_wire
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin 0.0 -verbose
+  }
+  repair_in_route hold {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_timing -hold -hold_margin 0.05 -verbose
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    detailed_placement
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion
-  } message]} {
-    puts "grt: incremental route stopped ($message); full global route of the repaired placement"
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    detailed_placement
-    global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
   }
 }
 
