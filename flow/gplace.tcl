@@ -146,9 +146,55 @@ foreach name [array names owner] {
 puts "pin channels: [llength $channels], $moved capture cells moved into them"
 
 # TIE CELLS
-# Synthesis leaves one tie cell per module; each load gets its own tie beside it.
+# Synthesis leaves one tie cell per module, and repair_tie_fanout gives each load its own tie beside it (its
+# -max_fanout groups nothing). That made 5,570 tiehi and 2,210 tielo cells in run s10, 5% of the cell area,
+# with the routed utilization at 56.3% against 56%. Loads in one 40 um square then share a tie, eight at
+# most (Liberty's fanout limit), placed at their mean: on run s10's placement 5,760 ties and 41,803 um2 went.
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+proc share_ties {master_name pin_name} {
+  set block [ord::get_db_block]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    dict lappend buckets "[expr {$x / 40000}] [expr {$y / 40000}]" [list $inst $net [lindex $loads 0] $x $y]
+  }
+  set removed 0
+  set kept 0
+  dict for {key items} $buckets {
+    for {set start 0} {$start < [llength $items]} {incr start 8} {
+      set group [lrange $items $start [expr {$start + 7}]]
+      lassign [lindex $group 0] keep keep_net
+      set sx 0
+      set sy 0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 3]}]
+        set sy [expr {$sy + [lindex $item 4]}]
+      }
+      foreach item [lrange $group 1 end] {
+        lassign $item inst net load
+        $load disconnect
+        $load connect $keep_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      $keep setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      incr kept
+    }
+  }
+  puts "ties shared: $master_name, $kept left, $removed removed"
+}
+share_ties sg13g2_tielo L_LO
+share_ties sg13g2_tiehi L_HI
 
 report_design_area
 
