@@ -288,71 +288,6 @@ proc relocate_clock_cells {} {
 }
 relocate_clock_cells
 
-# FAR REGISTERS
-# A node whose loads lie in several regions stays in the middle column (above), and a register hung on it
-# directly takes the whole span of wire. In run s9 six sample-buffer request registers on such a node, with
-# loads spread over 500 x 580 um, had 372 ps of clock slew at the typical corner against 150. Registers over
-# 150 um from their driver are grouped by region, each group within 100 um of its first member, and each group
-# gets a buf_4 at its mean position.
-proc far_register_buffers {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set added 0
-  foreach inst [clock_cells] {
-    if {[string match clkload* [$inst getName]]} continue
-    set output [clock_cell_output $inst]
-    if {$output eq ""} continue
-    set net [$output getNet]
-    lassign [inst_center $inst] dx dy
-    set groups {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set name [$load getName]
-      if {![[$load getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$load getMaster] getName]]} continue
-      if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match delaybuf_* $name]} continue
-      lassign [inst_center $load] x y
-      if {abs($x - $dx) + abs($y - $dy) <= 150000} continue
-      set region [clock_region $x $y]
-      set joined 0
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] group_region gx gy members
-        if {[same_region $group_region $region] && abs($gx - $x) + abs($gy - $y) <= 100000} {
-          lappend members [list $x $y $iterm]
-          lset groups $i [list $group_region $gx $gy $members]
-          set joined 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend groups [list $region $x $y [list [list $x $y $iterm]]]
-      }
-    }
-    set index 0
-    foreach group $groups {
-      set members [lindex $group 3]
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set far_net [odb::dbNet_create $block [$net getName]_far$index]
-      $far_net setSigType CLOCK
-      set buffer [odb::dbInst_create $block $master clkbuf_far_[$inst getName]_$index]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      foreach member $members {
-        set iterm [lindex $member 2]
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $far_net
-      incr index
-      incr added
-    }
-  }
-  puts "far registers: $added buffers"
-}
-far_register_buffers
-
 # LEGAL TREE
 # The channels are full, and the legalizer would move a clock cell that finds no free site there out of its
 # channel. Clock cells and their dummy loads are therefore placed first, each on the free site nearest to
@@ -438,6 +373,71 @@ proc place_clock_cells {cells} {
   }
   puts "clock cells placed first: [llength $cells], [format %.1f [expr {$total / 1000.0}]] um moved in all"
 }
+
+# FAR REGISTERS
+# A node whose loads lie in several regions stays in the middle column (above), and a register hung on it
+# directly takes the whole span of wire. In run s9 six sample-buffer request registers on such a node, with
+# loads spread over 500 x 580 um, had 372 ps of clock slew at the typical corner against 150. Registers over
+# 150 um from their driver are grouped by region, each group within 100 um of its first member, and each group
+# gets a buf_4 at its mean position.
+proc far_register_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  foreach inst [clock_cells] {
+    if {[string match clkload* [$inst getName]]} continue
+    set output [clock_cell_output $inst]
+    if {$output eq ""} continue
+    set net [$output getNet]
+    lassign [inst_center $inst] dx dy
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set name [$load getName]
+      if {![[$load getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$load getMaster] getName]]} continue
+      if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match delaybuf_* $name]} continue
+      lassign [inst_center $load] x y
+      if {abs($x - $dx) + abs($y - $dy) <= 150000} continue
+      set region [clock_region $x $y]
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] group_region gx gy members
+        if {[same_region $group_region $region] && abs($gx - $x) + abs($gy - $y) <= 100000} {
+          lappend members [list $x $y $iterm]
+          lset groups $i [list $group_region $gx $gy $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $region $x $y [list [list $x $y $iterm]]]
+      }
+    }
+    set index 0
+    foreach group $groups {
+      set members [lindex $group 3]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set far_net [odb::dbNet_create $block [$net getName]_far$index]
+      $far_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master clkbuf_far_[$inst getName]_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      incr index
+      incr added
+    }
+  }
+  puts "far registers: $added buffers"
+}
+far_register_buffers
 
 estimate_parasitics -placement
 repair_clock_nets
