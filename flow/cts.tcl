@@ -379,13 +379,13 @@ proc place_clock_cells {cells} {
 # directly takes the whole span of wire. In run s9 six sample-buffer request registers on such a node, with
 # loads spread over 500 x 580 um, had 372 ps of clock slew at the typical corner against 150. Registers over
 # 150 um from their driver are grouped by region, each group within 100 um of its first member, and each group
-# gets a buf_4 at its mean position.
+# gets a buf_4 at its mean position. The SRAM branch keeps its own layout.
 proc far_register_buffers {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
   foreach inst [clock_cells] {
-    if {[string match clkload* [$inst getName]]} continue
+    if {[string match clkload* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
     set output [clock_cell_output $inst]
     if {$output eq ""} continue
     set net [$output getNet]
@@ -395,7 +395,8 @@ proc far_register_buffers {} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       set name [$load getName]
-      if {![[$load getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$load getMaster] getName]]} continue
+      if {[[$load getMaster] isBlock] || ![[$load getMaster] isSequential] ||
+          [string match sg13g2_*lgcp_* [[$load getMaster] getName]]} continue
       if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match delaybuf_* $name]} continue
       lassign [inst_center $load] x y
       if {abs($x - $dx) + abs($y - $dy) <= 150000} continue
