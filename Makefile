@@ -88,7 +88,7 @@ dplace: $(B)/9_dplace.odb
 
 # ROUTING STAGES
 # From the clock tree on, each stage times the slow and the fast corner, set up in flow/corners.tcl.
-.PHONY: cts grt drt route-eco final gds
+.PHONY: cts grt drt shorts route-eco final gds
 ROUTE_INPUTS  = flow/corners.tcl flow/layer_rc.tcl flow/repair.tcl $(PHYSICAL_INPUTS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -112,13 +112,15 @@ GRT_MAX_WIRE_UM ?=
 export GRT_MAX_WIRE_UM
 $(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) GRT_MAX_WIRE_UM=$(GRT_MAX_WIRE_UM)))
 $(eval $(call route_stage,13_drt,$(B)/12_grt.odb,flow/drt.tcl))
+# The nets of the detailed route's last shorts are routed again alone (flow/shorts.tcl).
+$(eval $(call route_stage,13_shorts,$(B)/13_drt.odb,flow/shorts.tcl))
 # Repairs on the extracted routing, with an incremental route of the nets that they change. ROUTE_ECO=1
 # puts the stage between the detailed route and the final stage. It is off by default: on run s8's routed
 # database its 1,501 rerouted nets went over the macros on Metal4 and left about 3,000 detailed-route
 # markers after ten rounds.
 ROUTE_ECO ?= 0
-$(eval $(call route_stage,14_eco,$(B)/13_drt.odb,flow/eco.tcl))
-FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/14_eco.odb,$(B)/13_drt.odb)
+$(eval $(call route_stage,14_eco,$(B)/13_shorts.odb,flow/eco.tcl))
+FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/14_eco.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
@@ -133,6 +135,7 @@ $(B)/final.gds: $(B)/final_gds.stamp
 cts: $(B)/10_cts.odb
 grt: $(B)/12_grt.odb
 drt: $(B)/13_drt.odb
+shorts: $(B)/13_shorts.odb
 route-eco: $(B)/14_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
