@@ -114,8 +114,12 @@ if {$repair} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin 0.0 -verbose
   }
+  # The setup repair takes buffers out (6 in run s12), and left sample-buffer request registers driving
+  # the mouth buffers of three channels over 3 mm of wire (4.5 ns of slew, 588 fF in sign-off), so the
+  # electrical repair runs again ahead of the hold repair.
   repair_in_route hold {
     unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20 -cap_margin 20 {*}$max_wire
     repair_timing -hold -hold_margin 0.05 -verbose
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
   }
