@@ -287,6 +287,42 @@ and the ``hclk`` flops into chain 7. Each chain starts at the end nearer its
 a flop named ``stage1``, one fed straight from the other domain, or one with
 tied data.
 
+Routing stages
+--------------
+
+Tie cells: ``repair_tie_fanout`` gives each tied pin its own tie. Loads in
+one 40 um square then share one tie, eight at most (Liberty's fanout limit),
+placed at their mean. On run s10's placement that removed 5,760 ties
+(41,803 um2); run s12 routed with 1,335 ``tiehi`` and 658 ``tielo`` cells
+against 5,570 and 2,210 in run s10.
+
+Wire values: the stages from the clock tree on time the routing layers with
+resistance and capacitance fitted by least squares to sign-off's extraction
+of run s10 (``scripts/fit_layer_rc.py``, which writes
+``flow/layer_rc.tcl``; 26,665 nets over 20 um, capacitance within 0.9% in
+total). Metal5 came out at 0.186 fF/um against the kit's 0.086, the other
+layers within 12% of the kit's, and each cut at 20 ohm against 2. The slow
+and fast corners scale capacitance by the extraction's own factors (1.12 and
+0.88). With these values the global route's estimate on run s10's database
+read -1.816 ns against sign-off's -1.897 ns; the stage itself had read
+-0.43 ns, and its repair had left ``sg13g2_buf_1`` fanout buffers on nets
+of 0.3 pF. These figures rest on the nominal extraction rules that sign-off
+uses and are estimates of the routed result.
+
+Clock tree: a register that hangs on a clock node more than 150 um away
+gets a ``sg13g2_buf_4`` with the other such registers of its region within
+100 um (run s12: 36 buffers). The SRAM branch is left alone.
+
+Global route repair: the electrical and setup repair, then the electrical
+and hold repair, each in an incremental route of its own; a route that
+stops falls back to a full route of the repaired placement, and the next
+repair still runs.
+
+Shorts: after the detailed route, the nets of the shorts still reported
+are routed again alone with their guides, once (``flow/shorts.tcl``). On
+run s10's routed database that took 18 markers to 3; on run s12 it left
+its 4 markers.
+
 Checks
 ------
 
