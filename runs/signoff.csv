@@ -1,31 +1,31 @@
 name,figure,value
 harwich_sfn,bench_eq_latency_cycles,10
 harwich_sfn,bench_frame_cycles,75000
-harwich_sfn,cell_area_um2,1.12202e+06
+harwich_sfn,cell_area_um2,1.08973e+06
 harwich_sfn,core_area_um2,3.54356e+06
 harwich_sfn,die_area_um2,3.6266e+06
-harwich_sfn,excepted_endpoints,2286
+harwich_sfn,excepted_endpoints,2282
 harwich_sfn,exceptions,8
-harwich_sfn,hold_slack_ns,-0.065983
+harwich_sfn,hold_slack_ns,-0.045079
 harwich_sfn,max_delays_ns,68.333
 harwich_sfn,period_ns,8.333
-harwich_sfn,power_mw,57.5362
-harwich_sfn,setup_slack_ns,-2.88351
+harwich_sfn,power_mw,58.0673
+harwich_sfn,setup_slack_ns,-0.493424
 harwich_sfn,synth_cells,56946
-harwich_sfn,timed_endpoints,30842
-harwich_sfn,wire_length_um,4.88742e+06
+harwich_sfn,timed_endpoints,30822
+harwich_sfn,wire_length_um,4.87876e+06
 harwich_sfn_a1,bench_eq_latency_cycles,10
 harwich_sfn_a1,bench_frame_cycles,75000
-harwich_sfn_a1,cell_area_um2,1.12202e+06
+harwich_sfn_a1,cell_area_um2,1.08973e+06
 harwich_sfn_a1,core_area_um2,3.54356e+06
 harwich_sfn_a1,die_area_um2,3.6266e+06
-harwich_sfn_a1,excepted_endpoints,2292
+harwich_sfn_a1,excepted_endpoints,2288
 harwich_sfn_a1,exceptions,8
-harwich_sfn_a1,hold_slack_ns,-0.065984
+harwich_sfn_a1,hold_slack_ns,-0.045064
 harwich_sfn_a1,max_delays_ns,68.333
 harwich_sfn_a1,period_ns,8.333
-harwich_sfn_a1,power_mw,57.5346
-harwich_sfn_a1,setup_slack_ns,-2.88398
+harwich_sfn_a1,power_mw,58.0658
+harwich_sfn_a1,setup_slack_ns,-0.493701
 harwich_sfn_a1,synth_cells,56296
-harwich_sfn_a1,timed_endpoints,30860
-harwich_sfn_a1,wire_length_um,4.89242e+06
+harwich_sfn_a1,timed_endpoints,30840
+harwich_sfn_a1,wire_length_um,4.88341e+06
