@@ -278,3 +278,43 @@ own reports at the slow corner unless the column says otherwise. A record
      - 18 markers (final stage)
      - 685 buffers on 609 long wires; 86 slew, 17 capacitance pins
      - s8_s10_clock_cells_route_eco.rst
+   * - s11
+     - 1b3bc80, run s10's placement
+     - stopped in the clock tree stage (script error)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - s11_s13_fitted_wires_ties.rst
+   * - s12
+     - ba1f487 from global placement
+     - A0 and A1 sign-off
+     - -0.493 (sign-off)
+     - -1.109 (sign-off)
+     - -0.045 (sign-off, fast)
+     - 1 marker
+     - 4 markers; sign-off 4 Metal5 shorts; drc clean
+     - 1,089,734; 54.6% utilization
+     - s11_s13_fitted_wires_ties.rst
+   * - s12 route ECO
+     - ba1f487 with ``ROUTE_ECO=1`` (long-wire pass left out locally)
+     - final; sign-off timing only
+     - -2.471 (sign-off timing)
+     - 
+     - +0.022 (sign-off timing)
+     - 
+     - 7 markers after the ECO, 4 final
+     - 147 cells added
+     - s11_s13_fitted_wires_ties.rst
+   * - s13
+     - f3d3cf4, run s12's databases to ``11_mouths``
+     - GDS; sign-off not recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - s11_s13_fitted_wires_ties.rst
