@@ -15,16 +15,16 @@ file.
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
 at 8ca10df, `make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1` ran from
-synthesis through every sign-off step in one command (run s8: GDS in 87
-minutes, A0's sign-off in 67). The current flow (run s9, with the clock
-cells placed first) passes DRC, antennas, IR drop (0.10% and 0.15%),
-equivalence, the rtl check and gate-level simulation, and still fails on
-setup (-2.884 ns slow, a nand2_1 driving a long wire in the EQ store's read
-mux), hold (-0.066 ns slow into an SRAM input), slew and capacitance, clock
-slew on 6 pins, one Metal5 short at SB4's north edge (and LVS with it) and
-the routed utilization; every miss stands in `signoff/pending`. A1 on run
-s9's database passes its layer comparison, frozen, rtl, routing and
-antenna checks and shares A0's timing misses.
+synthesis through every sign-off step in one command (run s8). The flow of
+run s12 (wire values fitted to sign-off's extraction, shared tie cells,
+buffers for far clock sinks, a shorts stage after the detailed route)
+passes DRC, antennas, IR drop, equivalence, clocks and gate-level
+simulation on A0, and still misses setup (-0.493 ns on 4 endpoints), hold
+(-0.045 ns fast, one input), slew and capacitance on 43 and 14 pins (the
+sample buffer's request registers), four Metal5 shorts at SB4's north edge
+(and the LVS short they make) and the rtl comparison (three `ahb_hrdata`
+bits, cause not found); every miss stands in `signoff/pending`. A1 on run
+s12 passes its layer comparison and DRC and adds one antenna miss.
 
 ## Targets and measured results
 
@@ -34,16 +34,16 @@ antenna checks and shares A0's timing misses.
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 56.5% (run s8, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s8 |
+| utilization, routed | 56% | 54.6% (run s12, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s12 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.38%, 108 um (routed) | runs/s8 |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s12 |
 | scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 or 921 on clk, 112 on hclk; all chains shift in the routed netlist | runs/s8, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 1 overflow marker after the first route (run s9), 4 (run s8), at macro pin rows | runs/s8, s9 |
-| static IR drop | 3% per rail | 0.10% VDD, 0.15% VSS | runs/s9 |
-| setup and hold, every mode and corner | no violation | setup -2.884 ns slow (364 endpoints), hold -0.066 ns slow (1 endpoint); run s8: -1.616 ns, hold -0.018 ns fast | runs/s9, s8 |
-| DRC, LVS, antennas | clean | DRC clean (A0 and A1); antennas clean; 1 Metal5 short at SB4's north edge and the LVS short it makes | runs/s9 |
+| global route | no overflow | 1 overflow marker after the first route (runs s9 and s12), 4 (run s8), at macro pin rows | runs/s8, s9, s12 |
+| static IR drop | 3% per rail | passes in run s12's sign-off; 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s12 |
+| setup and hold, every mode and corner | no violation | setup -0.493 ns slow (4 endpoints), hold -0.045 ns fast (1 endpoint); run s9: -2.884 ns | runs/s12, s9 |
+| DRC, LVS, antennas | clean | DRC clean (A0 and A1); A0 antennas clean, A1 one net at 210.81; 4 Metal5 shorts at SB4's north edge and the LVS short they make | runs/s12 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -66,8 +66,10 @@ Open, each with its figure in `signoff/pending`:
   channel opens only into the middle column. Mouth buffers, the router's
   Metal5 over the macros, taller channels and moving stray repair buffers
   out of them took the overflow after the tree from 7,228 (run r3) to 1
-  marker after the first route (run s9), and the detailed route to one
-  Metal5 short at a macro's north edge (runs s8 and s9);
+  marker after the first route (runs s9 and s12), and the detailed route to
+  one to four Metal5 shorts at SB4's north edge (runs s8, s9, s12); the
+  shorts stage reroutes their nets (18 markers to 3 on run s10, 4 left on
+  run s12);
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
@@ -76,10 +78,15 @@ Open, each with its figure in `signoff/pending`:
   change 2 (13 for the logic, 12 inverters that split its long wires), the
   layer comparison and its planted fault pass, and A1's sign-off fails only
   on A0's own timing and electrical misses.
-- timing after routing: most setup, slew and capacitance misses are weak
-  gates and flops on long wires through the pin channels; a route ECO stage
-  (`ROUTE_ECO=1`) repairs them on the extracted nets but its reroute does
-  not yet converge, so it is off by default.
+- timing after routing: with wire values fitted to sign-off's extraction
+  (run s12) the global route's repair sees the routed loads, and setup
+  went from -2.884 ns on 364 endpoints to -0.493 ns on 4. The sample
+  buffer's request registers still drive three channels' mouth buffers
+  over 3 mm (run s13 repairs them again at the global route; not yet
+  signed off). The route ECO stage (`ROUTE_ECO=1`) now reroutes cleanly
+  but made setup worse (-2.471 ns on run s12), so it stays off.
+- the rtl comparison fails on `ahb_hrdata[22]`, `[27]` and `[30]` in run
+  s12, as in run s6; runs s8 and s9 passed; cause not found.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -100,7 +107,7 @@ signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the flow th
 placement, `signoff run --early` on the placed database and the floorplan
 check, and ends with `ci: N passed, N failed`.
 
-Other targets: `make dplace` (flow to detailed placement), `make grt`,
+Other targets: `make dplace` (flow to detailed placement), `make grt`, `make shorts`,
 `make gds`, `make cells` (cells per unit), `make scan-shift` (shift through
 every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
