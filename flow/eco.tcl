@@ -70,29 +70,71 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental -allow_congestion
 
-# REPAIR
-# The order and margins of the global route stage: scan shift paths get electrical and hold repair, setup
-# repair runs in the functional mode.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0.0 -verbose
+# DRIVERS OF LONG NETS
+# The detailed route takes some nets on long detours: in run s13 a nor2_1 drove 1.2 mm routed for 0.6 mm
+# apart (3.37 ns of slew, 2.64 ns of delay on the worst setup path) and register outputs drove up to 2.2 mm
+# (0.49 pF against 0.3). On the extracted values repair_design put sg13g2_buf_1 fanout buffers on such
+# nets (run s12's route ECO trial: 2.34 ns on a 0.54 pF net, setup -2.471 ns at sign-off). Here each net
+# with a pin over the slew or capacitance limit gets one sg13g2_buf_8 beside its driver that takes
+# every load (2.4 pF of its own limit), and then the net is routed again from the buffer. Fanout is left
+# as it is: the fanout misses of run s13 count antenna diodes, which sign-off sets aside.
+proc limit_violations {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*$} $line] || [regexp {^max (slew|capacitance)$} $line]
+        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      close $channel
+      error "eco: unread line in $file: $line"
+    }
+    lappend pins $pin
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+proc buffer_drivers {block file} {
+  set nets {}
+  foreach name [limit_violations $file] {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco: no single pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] != 1} {
+      error "eco: pin $name has no net"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set added 0
+  dict for {name net} $nets {
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] eq "CLOCK"} {
+      error "eco: clock net $name over a limit"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive
+    incr added
+  }
+  puts "eco: $added drivers buffered"
+  return $added
+}
+
+buffer_drivers $block $reports/eco_limits_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
+
+# HOLD
+# The hold repair of the global route stage's margin on the extracted values; run s12's route ECO trial
+# took its fe_valid input from -0.045 to +0.022 ns at sign-off. Scan shift paths are repaired too.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 heading $summary "AFTER THE REPAIRS, BEFORE ROUTING"
 report_corners $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
-
-# LONG WIRES
-# On the extracted nets repair_design can't rebuffer most long wires (RSZ-0075): in run s8 an o21ai_1
-# drove 1.2 mm and a nand2b_1 1.9 mm, 4.06 and 3.96 ns of slew against 2.51. Wires over 1 mm are split on
-# placement parasitics, last, so that the timing repairs above kept the extracted values. On run s8's
-# routed database that took 346 buffers on 338 nets; a limit of 500 um would take 2,048.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
 set locked {}
