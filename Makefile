@@ -6,7 +6,7 @@ export THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan scan pdn gplace spares stitch mouths dplace early signoff signoff-a0 \
+.PHONY: all synth cells floorplan scan pdn gplace spares stitch mouths dplace early signoff signoff-a0 signoff-rtl \
         signoff-scan signoff-floorplan \
         ci ci-tests ci-bench ci-flow ci-early ci-floorplan four-state scan-shift clean FORCE
 
@@ -114,13 +114,25 @@ $(eval $(call route_stage,12_grt,$(B)/11_mouths.odb,flow/grt.tcl,ALLOW_OVERFLOW=
 $(eval $(call route_stage,13_drt,$(B)/12_grt.odb,flow/drt.tcl))
 # The nets of the detailed route's last shorts are routed again alone (flow/shorts.tcl).
 $(eval $(call route_stage,13_shorts,$(B)/13_drt.odb,flow/shorts.tcl))
-# Repairs on the extracted routing, with an incremental route of the nets that they change. ROUTE_ECO=1
-# puts the stage between the detailed route and the final stage. It is off by default: on run s8's routed
-# database its 1,501 rerouted nets went over the macros on Metal4 and left about 3,000 detailed-route
-# markers after ten rounds.
-ROUTE_ECO ?= 0
-$(eval $(call route_stage,14_eco,$(B)/13_shorts.odb,flow/eco.tcl))
-FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/14_eco.odb,$(B)/13_shorts.odb)
+# Repairs on the extracted routing, with an incremental route of the nets that they change
+# (flow/eco.tcl): 14_eco buffers the drivers of nets over the slew or capacitance limit, 15_eco extracts
+# that again and repairs setup by sizing and hold, and 16_shorts reroutes the nets of its last shorts once.
+# ROUTE_ECO=1 (the default) puts them between the shorts stage and the final stage.
+ROUTE_ECO ?= 1
+ECO_INPUTS = flow/eco.tcl flow/views.tcl $(ROUTE_INPUTS)
+define eco_stage
+$(B)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) $$(ECO_INPUTS),ECO_PASS=$(3),$(B)/$(1).odb)
+
+$(B)/$(1).odb: $(B)/$(1).stamp
+	ECO_PASS=$(3) INPUT=$(2) OUTPUT=$$@ $$(call openroad,flow/eco.tcl) < /dev/null 2>&1 | tee $(B)/$(1).log
+	@test -s $$@ || { echo "flow/eco.tcl wrote no $$@"; exit 1; }
+	@cp $$< $$@.hash
+endef
+$(eval $(call eco_stage,14_eco,$(B)/13_shorts.odb,drivers))
+$(eval $(call eco_stage,15_eco,$(B)/14_eco.odb,timing))
+$(eval $(call route_stage,16_shorts,$(B)/15_eco.odb,flow/shorts_eco.tcl,SHORTS=flow/shorts.tcl $(shell sha256sum flow/shorts.tcl)))
+FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/16_shorts.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
@@ -136,7 +148,7 @@ cts: $(B)/10_cts.odb
 grt: $(B)/12_grt.odb
 drt: $(B)/13_drt.odb
 shorts: $(B)/13_shorts.odb
-route-eco: $(B)/14_eco.odb
+route-eco: $(B)/16_shorts.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 
@@ -148,7 +160,7 @@ early: $(B)/5_gplace.odb
 
 # The whole sign-off: the command on A0, the own checks on the final database, and the A1 stepping.
 # Every step runs, and the target fails when any of them failed.
-SIGNOFF_STEPS = signoff-a0 views four-state signoff-scan signoff-floorplan a1-eco a1-xor a1-xor-fault a1-signoff
+SIGNOFF_STEPS = signoff-a0 signoff-rtl views four-state signoff-scan signoff-floorplan a1-eco a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
 
 signoff:
 	@passed=0; failed=0; \
@@ -169,6 +181,11 @@ SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
 signoff-a0: $(B)/final.odb $(B)/final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+
+# The rtl check alone on the same database. In the whole run it failed on runs s12 and s13 (three
+# ahb_hrdata bits and 1,076 registers) and alone it passed on both; see signoff/pending.
+signoff-rtl: $(B)/final.odb
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only rtl --out build/signoff/$(DESIGN).rtl
 
 signoff-scan: $(B)/final.odb
 	$(PYTHON) scripts/scan_shift.py --db $(B)/final.odb

@@ -1,7 +1,7 @@
 # REVISION A1
 # A0's RTL, bench and flow stay as they are. The A1 RTL and bench are patched copies, and the A1 layout
 # is the ECO script's rewiring of the routed A0 database.
-.PHONY: a1-rtl a1-synth a1-eco a1-gds a1-bench a1-xor a1-xor-fault a1-signoff
+.PHONY: a1-rtl a1-synth a1-eco a1-gds a1-bench a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
 
 A1        = build/harwich_sfn_a1
 A1_CONFIG = signoff/harwich_sfn_a1.toml
@@ -73,3 +73,7 @@ a1-xor-fault: $(B)/final.gds
 
 a1-signoff: a1-rtl $(A1)/1_synth.v $(A1)/final.odb $(A1)/final.gds
 	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+
+# The rtl check alone on A1's database (see signoff-rtl in the Makefile and signoff/pending).
+a1-signoff-rtl: a1-rtl $(A1)/1_synth.v $(A1)/final.odb
+	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS) --only rtl --out build/signoff/harwich_sfn_a1.rtl

@@ -6,7 +6,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS)
 file mkdir $reports
-set summary $reports/eco_timing.rpt
+set pass $::env(ECO_PASS)
+set summary $reports/eco_${pass}_timing.rpt
 file delete $summary
 set block [ord::get_db_block]
 
@@ -44,12 +45,12 @@ set cells_before [cell_places $block]
 # in this session the detailed route below stopped on non-orthogonal wires of port nets (DRT-1010, on run
 # s8's routed database).
 foreach corner {slow fast} {
-  exec env VIEW=spef CORNER=$corner INPUT=$::env(INPUT) OUTPUT=$reports/eco_$corner.spef \
+  exec env VIEW=spef CORNER=$corner INPUT=$::env(INPUT) OUTPUT=$reports/eco_${pass}_$corner.spef \
     openroad -no_init -no_splash -exit -threads $threads [file dirname [info script]]/views.tcl \
     < /dev/null >@ stdout 2>@ stderr
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $reports/eco_$corner.spef
+  read_spef -corner $corner $reports/eco_${pass}_$corner.spef
 }
 proc heading {file text} {
   set channel [open $file a]
@@ -116,22 +117,37 @@ proc buffer_drivers {block file} {
     if {[$dbnet getSigType] eq "CLOCK"} {
       error "eco: clock net $name over a limit"
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_buf -net_name eco_drive_net
     incr added
   }
   puts "eco: $added drivers buffered"
   return $added
 }
 
-buffer_drivers $block $reports/eco_limits_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
-
-# HOLD
-# The hold repair of the global route stage's margin on the extracted values; run s12's route ECO trial
-# took its fe_valid input from -0.045 to +0.022 ns at sign-off. Scan shift paths are repaired too.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# PASSES
+# The buffers change the nets whose extracted values they read: the driver keeps the long net's values
+# until the net is routed and extracted again, so a hold repair in the same session sees the buffered
+# paths as slow (run s14: the repair passed u_eq_store.write_data[1] into an SRAM at -0.026 ns). The
+# stage therefore runs twice: 'drivers' buffers and routes, and 'timing' extracts the result again and
+# repairs setup by cell sizing alone (no buffers on routed nets) and hold.
+if {$pass eq "drivers"} {
+  buffer_drivers $block $reports/eco_limits_before.rpt
+} elseif {$pass eq "timing"} {
+  # SETUP
+  # Run s14's two setup misses (-0.208 ns) ran through chains of buf_1 fanout buffers and an a22oi_1
+  # on 0.11 pF; sizing keeps every net and its route.
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -verbose
+  # HOLD
+  # The global route stage's margin on the extracted values; run s12's route ECO trial took its fe_valid
+  # input from -0.045 to +0.022 ns at sign-off. Scan shift paths are repaired too.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+  error "eco: ECO_PASS is drivers or timing, not $pass"
+}
 heading $summary "AFTER THE REPAIRS, BEFORE ROUTING"
 report_corners $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
@@ -169,11 +185,11 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # The detailed route settings of the detailed route stage.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/eco_${pass}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+  detailed_route -output_drc $reports/eco_${pass}_drc.rpt -droute_end_iter 12 -verbose 1
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/eco_${pass}_antennas.rpt
 
 write_db $::env(OUTPUT)
