@@ -183,7 +183,7 @@ signoff-a0: $(B)/final.odb $(B)/final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
 
 # The rtl check alone on the same database. In the whole run it failed on runs s12 and s13 (three
-# ahb_hrdata bits and 1,076 registers) and alone it passed on both; see signoff/pending.
+# ahb_hrdata bits and 1,076 registers) and passed on run s14; alone it passed on all three.
 signoff-rtl: $(B)/final.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only rtl --out build/signoff/$(DESIGN).rtl
 

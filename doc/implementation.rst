@@ -323,6 +323,34 @@ are routed again alone with their guides, once (``flow/shorts.tcl``). On
 run s10's routed database that took 18 markers to 3; on run s12 it left
 its 4 markers.
 
+Route ECO (``flow/eco.tcl``, on by default with ``ROUTE_ECO=1``): the
+routed database is extracted with the kit's rules in sessions of their own,
+one per corner (slow and fast, scaled as sign-off scales them), and
+repaired on those values in two passes, each with an incremental global
+route of the nets it changed (pins moved, added or removed; their wires are
+destroyed), a detailed route and an antenna round:
+
+- ``14_eco``: each net with a pin over the slew or capacitance limit gets
+  one ``sg13g2_buf_8`` beside its driver that takes every load. The
+  detailed route takes some nets on long detours at the macro edges (run
+  s13: a ``nor2_1`` on 1.2 mm routed for 0.6 mm of distance, register
+  outputs on up to 2.2 mm), and ``repair_design`` on the extracted values
+  put ``sg13g2_buf_1`` fanout buffers on such nets instead (run s12's
+  trial, -2.471 ns at sign-off). Fanout is left alone: its misses counted
+  antenna diodes, which sign-off sets aside.
+- ``15_eco``: the result is extracted again, since a buffered net keeps
+  its old values in the session that buffered it (in run s14's first try
+  the hold repair so missed an SRAM input by 0.026 ns); setup is repaired
+  by cell sizing alone, so that every net keeps its route, and hold with
+  the global route stage's margin of 0.05 ns.
+- ``16_shorts``: the shorts stage once more, on the ECO's last markers
+  (``flow/shorts_eco.tcl``).
+
+Buffers and nets take different prefixes (``eco_drive_buf*``,
+``eco_drive_net*``): with one prefix for both, sign-off's reading of the
+exported netlist stopped on ``eco_drive13370`` ("failed to detect width")
+and every netlist check with it (run s14's first try).
+
 Checks
 ------
 

@@ -74,6 +74,6 @@ a1-xor-fault: $(B)/final.gds
 a1-signoff: a1-rtl $(A1)/1_synth.v $(A1)/final.odb $(A1)/final.gds
 	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
 
-# The rtl check alone on A1's database (see signoff-rtl in the Makefile and signoff/pending).
+# The rtl check alone on A1's database (see signoff-rtl in the Makefile).
 a1-signoff-rtl: a1-rtl $(A1)/1_synth.v $(A1)/final.odb
 	$(SIGNOFF) run $(A1_CONFIG) -j $(THREADS) --only rtl --out build/signoff/harwich_sfn_a1.rtl

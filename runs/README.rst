@@ -310,11 +310,41 @@ own reports at the slow corner unless the column says otherwise. A record
      - s11_s13_fitted_wires_ties.rst
    * - s13
      - f3d3cf4, run s12's databases to ``11_mouths``
-     - GDS; sign-off not recorded
+     - A0 and A1 sign-off (session 8)
+     - -0.478 (sign-off)
+     - 
+     - -0.045 (sign-off, fast)
+     - 
+     - 3 markers; sign-off 3 Metal5 shorts; drc clean
+     - 1,089,794
+     - s13_s15_route_eco.rst
+   * - s14 first try
+     - ab0f02f, run s13's ``13_shorts.odb``, one ECO pass
+     - final; sign-off stopped in its netlist checks
+     - -0.208 (sign-off timing)
+     - 
+     - -0.026 (sign-off timing, slow)
+     - 
+     - 0 markers after the ECO
+     - 113 cells added
+     - s13_s15_route_eco.rst
+   * - s14
+     - a97ffc7, run s13's ``13_shorts.odb``
+     - A0 and A1 sign-off, own checks
+     - +0.099 (sign-off)
+     - 0
+     - +0.003 (sign-off, fast); A1 -0.001
+     - 
+     - 1 marker; sign-off 1 Metal5 short; drc clean
+     - 1,091,697; 54.7% utilization
+     - s13_s15_route_eco.rst
+   * - s15 trial
+     - run s14's ``15_eco.odb``, local shorts script (not committed)
+     - post-ECO shorts stage only
      - 
      - 
      - 
      - 
+     - 6 markers (2 before)
      - 
-     - 
-     - s11_s13_fitted_wires_ties.rst
+     - s13_s15_route_eco.rst

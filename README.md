@@ -15,16 +15,18 @@ file.
 The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
 at 8ca10df, `make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1` ran from
-synthesis through every sign-off step in one command (run s8). The flow of
-run s12 (wire values fitted to sign-off's extraction, shared tie cells,
-buffers for far clock sinks, a shorts stage after the detailed route)
-passes DRC, antennas, IR drop, equivalence, clocks and gate-level
-simulation on A0, and still misses setup (-0.493 ns on 4 endpoints), hold
-(-0.045 ns fast, one input), slew and capacitance on 43 and 14 pins (the
-sample buffer's request registers), four Metal5 shorts at SB4's north edge
-(and the LVS short they make) and the rtl comparison (three `ahb_hrdata`
-bits, cause not found); every miss stands in `signoff/pending`. A1 on run
-s12 passes its layer comparison and DRC and adds one antenna miss.
+synthesis through every sign-off step in one command (run s8); the current
+flow has not run so in one command. Run s14 (the route ECO in two passes
+after the shorts stage, on run s13's routed database) meets setup and hold
+in every mode and corner and every slew, capacitance and fanout limit,
+and passes DRC, antennas, IR drop, equivalence, clocks and gate-level
+simulation on A0. It still has one Metal5 short at SB4's north edge (and
+the LVS short it makes) and the east channel's mouth 31% filled against
+the floorplan's 30%. Its rtl comparison passed; on runs s12 and s13 the
+same check failed in the whole sign-off run and passed alone on the same
+databases (`make signoff-rtl`). A1 on run s14
+passes its layer comparison, DRC and antennas and misses hold by 0.001 ns
+at the fast corner. Every miss stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -34,16 +36,16 @@ s12 passes its layer comparison and DRC and adds one antenna miss.
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 54.6% (run s12, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s12 |
+| utilization, routed | 56% | 54.7% (run s14, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s14 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s12 |
-| scan | full scan, 8 chains, domains apart | 6,553 flops, 7 x 920 or 921 on clk, 112 on hclk; all chains shift in the routed netlist | runs/s8, `make signoff-scan` |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s14 |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s14, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
 | global route | no overflow | 1 overflow marker after the first route (runs s9 and s12), 4 (run s8), at macro pin rows | runs/s8, s9, s12 |
-| static IR drop | 3% per rail | passes in run s12's sign-off; 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s12 |
-| setup and hold, every mode and corner | no violation | setup -0.493 ns slow (4 endpoints), hold -0.045 ns fast (1 endpoint); run s9: -2.884 ns | runs/s12, s9 |
-| DRC, LVS, antennas | clean | DRC clean (A0 and A1); A0 antennas clean, A1 one net at 210.81; 4 Metal5 shorts at SB4's north edge and the LVS short they make | runs/s12 |
+| static IR drop | 3% per rail | passes in run s14's sign-off; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s13, s14 |
+| setup and hold, every mode and corner | no violation | met on A0: setup +0.099 ns slow, hold +0.003 ns fast (run s14 sign-off); A1 hold -0.001 ns fast; run s13 -0.478 ns, run s9 -2.884 ns | runs/s14, s13, s9 |
+| DRC, LVS, antennas | clean | DRC and antennas clean (A0 and A1); 1 Metal5 short at SB4's north edge and the LVS short it makes (run s13: 3) | runs/s14 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -80,13 +82,19 @@ Open, each with its figure in `signoff/pending`:
   on A0's own timing and electrical misses.
 - timing after routing: with wire values fitted to sign-off's extraction
   (run s12) the global route's repair sees the routed loads, and setup
-  went from -2.884 ns on 364 endpoints to -0.493 ns on 4. The sample
-  buffer's request registers still drive three channels' mouth buffers
-  over 3 mm (run s13 repairs them again at the global route; not yet
-  signed off). The route ECO stage (`ROUTE_ECO=1`) now reroutes cleanly
-  but made setup worse (-2.471 ns on run s12), so it stays off.
-- the rtl comparison fails on `ahb_hrdata[22]`, `[27]` and `[30]` in run
-  s12, as in run s6; runs s8 and s9 passed; cause not found.
+  went from -2.884 ns on 364 endpoints (run s9) to -0.478 ns on 5 (run
+  s13). The detailed route still took some nets on long detours (up to
+  2.2 mm for 0.55 mm of spread) behind weak drivers. The route ECO
+  (`ROUTE_ECO=1`, the default) buffers the drivers of nets over the limits
+  on the extracted routing, extracts again and repairs setup by sizing and
+  hold; on run s14 it left no timing or electrical miss on A0.
+- the rtl comparison is not steady: in the whole sign-off run it failed on
+  runs s12 and s13 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076 registers,
+  after about 3,400 s) and passed on run s14 (2,860 s); alone on the same
+  databases (`make signoff-rtl`) it passed in about 80 s each time. Where
+  the whole run fails it, the alone run stands in, as a `tool:` row.
+- the east channel's mouth: 31% filled against the floorplan check's 30%
+  (run s14; 77 mouth buffers, 9 antenna diodes, 3 clock buffers).
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -112,9 +120,10 @@ Other targets: `make dplace` (flow to detailed placement), `make grt`, `make sho
 every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
 whole sign-off: the command on A0, the views, the own checks on the final
-database, and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
+database, the rtl check alone on A0 and A1 (`make signoff-rtl`,
+`make a1-signoff-rtl`), and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
 `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass),
-`ROUTE_ECO` (1 puts the route ECO stage, `make route-eco`, before the final stage),
+`ROUTE_ECO` (1, the default, puts the route ECO stages, `make route-eco`, before the final stage),
 `GRT_MAX_WIRE_UM` (splits longer wires in the global route stage's repair; empty by default)
 and `RECORD` (1 has the sign-off command write its main figures to
 `runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
