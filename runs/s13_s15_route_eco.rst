@@ -173,3 +173,15 @@ was restored from run s13's folder). The rtl check alone was then run by
 ``signoff run ... --only rtl`` directly.
 
 Layout picture: ``s14_routed.png`` (the final stage's drawing).
+
+A1 on run s14 (ECO, layer comparison, planted fault, ``make a1-signoff
+RECORD=1``, ``make a1-signoff-rtl``): the ECO took 26 spares (1 for change
+1, 25 for change 2) and touched 66 nets; the layer comparison found 0
+differences through Contact and the planted Activ move was found. A1
+sign-off: 26 passed; antenna and electrical failed only on their pending
+rows (nothing fails under them); open rtl (3 outputs and 1,076 registers in
+the whole run, 3,123 s; alone all 6 items pass, 67 s) and slack (hold
+-0.001 ns fast, ``u_ingest.sb_addr[10]_reg`` to
+``u_sample_buffer.req_men[4]_reg/D``, on the hold buffer net that A0's
+short touches). A1 routing and LVS pass: the ECO's detailed route cleared
+A0's short.

@@ -16,16 +16,16 @@ harwich_sfn,timed_endpoints,30823
 harwich_sfn,wire_length_um,4.86561e+06
 harwich_sfn_a1,bench_eq_latency_cycles,10
 harwich_sfn_a1,bench_frame_cycles,75000
-harwich_sfn_a1,cell_area_um2,1.08973e+06
+harwich_sfn_a1,cell_area_um2,1.0917e+06
 harwich_sfn_a1,core_area_um2,3.54356e+06
 harwich_sfn_a1,die_area_um2,3.6266e+06
-harwich_sfn_a1,excepted_endpoints,2288
+harwich_sfn_a1,excepted_endpoints,2290
 harwich_sfn_a1,exceptions,8
-harwich_sfn_a1,hold_slack_ns,-0.045064
+harwich_sfn_a1,hold_slack_ns,-0.001232
 harwich_sfn_a1,max_delays_ns,68.333
 harwich_sfn_a1,period_ns,8.333
-harwich_sfn_a1,power_mw,58.0658
-harwich_sfn_a1,setup_slack_ns,-0.493701
+harwich_sfn_a1,power_mw,58.0491
+harwich_sfn_a1,setup_slack_ns,0.098601
 harwich_sfn_a1,synth_cells,56296
-harwich_sfn_a1,timed_endpoints,30840
-harwich_sfn_a1,wire_length_um,4.88341e+06
+harwich_sfn_a1,timed_endpoints,30841
+harwich_sfn_a1,wire_length_um,4.87036e+06

@@ -24,9 +24,10 @@ simulation on A0. It still has one Metal5 short at SB4's north edge (and
 the LVS short it makes) and the east channel's mouth 31% filled against
 the floorplan's 30%. Its rtl comparison passed; on runs s12 and s13 the
 same check failed in the whole sign-off run and passed alone on the same
-databases (`make signoff-rtl`). A1 on run s14
-passes its layer comparison, DRC and antennas and misses hold by 0.001 ns
-at the fast corner. Every miss stands in `signoff/pending`.
+databases (`make signoff-rtl`). A1 on run s14 passes its layer comparison,
+DRC, antennas, routing and LVS (the ECO's reroute cleared A0's short),
+misses hold by 0.001 ns at the fast corner, and fails the rtl comparison in
+the whole run while it passes alone (a `tool:` row). Every miss stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -68,18 +69,19 @@ Open, each with its figure in `signoff/pending`:
   channel opens only into the middle column. Mouth buffers, the router's
   Metal5 over the macros, taller channels and moving stray repair buffers
   out of them took the overflow after the tree from 7,228 (run r3) to 1
-  marker after the first route (runs s9 and s12), and the detailed route to
-  one to four Metal5 shorts at SB4's north edge (runs s8, s9, s12); the
-  shorts stage reroutes their nets (18 markers to 3 on run s10, 4 left on
-  run s12);
+  marker after the first route (runs s9 to s13). Metal5 shorts at SB4's
+  north edge remain: 4 in run s12, 3 in run s13, 1 in run s14 after the
+  route ECO and a post-ECO shorts stage (rerouting every net within 10 um
+  of the markers made 6 of 2, run s15 trial);
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
   and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
-  On run s9's routed database the ECO takes 1 spare for change 1 and 25 for
-  change 2 (13 for the logic, 12 inverters that split its long wires), the
-  layer comparison and its planted fault pass, and A1's sign-off fails only
-  on A0's own timing and electrical misses.
+  On run s14's routed database the ECO takes 1 spare for change 1 and 25
+  for change 2 (13 for the logic, 12 inverters that split its long wires),
+  the layer comparison and its planted fault pass, and A1's sign-off misses
+  hold by 0.001 ns at the fast corner and the rtl comparison of the whole
+  run (it passes alone).
 - timing after routing: with wire values fitted to sign-off's extraction
   (run s12) the global route's repair sees the routed loads, and setup
   went from -2.884 ns on 364 endpoints (run s9) to -0.478 ns on 5 (run
@@ -90,9 +92,10 @@ Open, each with its figure in `signoff/pending`:
   hold; on run s14 it left no timing or electrical miss on A0.
 - the rtl comparison is not steady: in the whole sign-off run it failed on
   runs s12 and s13 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076 registers,
-  after about 3,400 s) and passed on run s14 (2,860 s); alone on the same
-  databases (`make signoff-rtl`) it passed in about 80 s each time. Where
-  the whole run fails it, the alone run stands in, as a `tool:` row.
+  after about 3,400 s) and passed on run s14 (2,860 s); on A1 it failed in
+  the whole run of runs s13 and s14. Alone on the same databases (`make
+  signoff-rtl`, `make a1-signoff-rtl`) it passed in 67 to 81 s each time.
+  Where the whole run fails it, the alone run stands in, as a `tool:` row.
 - the east channel's mouth: 31% filled against the floorplan check's 30%
   (run s14; 77 mouth buffers, 9 antenna diodes, 3 clock buffers).
 
