@@ -204,6 +204,19 @@ it to the middle column, at the median of those pins. On the clock-tree
 database of run m4 that moved 90 cells and cut the nets leaving channels D,
 B, E and A from 332, 297, 232 and 188 to 223, 234, 229 and 185.
 
+The soft blockages at the mouths steer global placement alone. Each later
+legalization takes the nearest free sites, and the middle column beside a
+mouth is full, so mouth buffers, repair buffers, clock cells and antenna
+diodes went into the mouths: in run s14 the mouth of channel D was 15%
+filled after the clock tree, 27% after the second mouth pass and 31% after
+the global route stage's repairs, against the floorplan's 30%. From run s17
+on, every stage that legalizes after global placement (the mouth passes,
+detailed placement, clock tree, global route repairs and the route ECO)
+holds a hard copy of each mouth blockage while it runs and removes it
+before it writes its database (``hold_mouths`` and ``release_mouths`` in
+``flow/repair.tcl``). On run s13's clock-tree database the mouth pass so
+left every mouth empty, with a largest move of 43.1 um against 42.8 um.
+
 Pins
 ----
 
@@ -344,7 +357,13 @@ destroyed), a detailed route and an antenna round:
   by cell sizing alone, so that every net keeps its route, and hold with
   the global route stage's margin of 0.05 ns.
 - ``16_shorts``: the shorts stage once more, on the ECO's last markers
-  (``flow/shorts_eco.tcl``).
+  (``flow/shorts_eco.tcl``), then up to two more rounds on the nets of the
+  markers left. A round's database replaces the stage's output only when it
+  leaves fewer markers. On run s14's ECO result (run s16) the first round
+  took 2 markers to 1, the second left that one
+  (``net11805`` with ``u_tail_canceller.result[36]``, on Metal5 over SB4's
+  north edge, the only two nets with a wire within 2 um of it), and the
+  third made 4; the output kept the first round's.
 
 Buffers and nets take different prefixes (``eco_drive_buf*``,
 ``eco_drive_net*``): with one prefix for both, sign-off's reading of the
