@@ -209,13 +209,14 @@ legalization takes the nearest free sites, and the middle column beside a
 mouth is full, so mouth buffers, repair buffers, clock cells and antenna
 diodes went into the mouths: in run s14 the mouth of channel D was 15%
 filled after the clock tree, 27% after the second mouth pass and 31% after
-the global route stage's repairs, against the floorplan's 30%. From run s17
-on, every stage that legalizes after global placement (the mouth passes,
-detailed placement, clock tree, global route repairs and the route ECO)
-holds a hard copy of each mouth blockage while it runs and removes it
-before it writes its database (``hold_mouths`` and ``release_mouths`` in
-``flow/repair.tcl``). On run s13's clock-tree database the mouth pass so
-left every mouth empty, with a largest move of 43.1 um against 42.8 um.
+the global route stage's repairs, against the floorplan's 30%. Run s17
+held a hard copy of each mouth blockage in every legalization after global
+placement (commit 6b336bd). Every mouth stayed empty, but the global route
+stage read -3.400 ns setup and -0.413 ns hold before its repairs (run s12:
+-2.234 ns), its setup repair's incremental route stopped (GRT-0228), the
+hold repair added 788 buffers (run s13: 209), and the stage ended at
+-2.013 ns, on a path through nine of those delay cells. The cause was not
+traced; the change was taken out again and the mouth stays a listed miss.
 
 Pins
 ----
@@ -358,12 +359,14 @@ destroyed), a detailed route and an antenna round:
   the global route stage's margin of 0.05 ns.
 - ``16_shorts``: the shorts stage once more, on the ECO's last markers
   (``flow/shorts_eco.tcl``), then up to two more rounds on the nets of the
-  markers left. A round's database replaces the stage's output only when it
-  leaves fewer markers. On run s14's ECO result (run s16) the first round
-  took 2 markers to 1, the second left that one
+  markers left, each with new guides from an incremental global route
+  (the nets marked by reconnecting one load) before the detailed route. A
+  round's database replaces the stage's output only when it leaves fewer
+  markers. On run s14's ECO result the first round took 2 markers to 1
   (``net11805`` with ``u_tail_canceller.result[36]``, on Metal5 over SB4's
-  north edge, the only two nets with a wire within 2 um of it), and the
-  third made 4; the output kept the first round's.
+  north edge, the only two nets with a wire within 2 um of it); rerouted
+  on their old guides the two nets met there again, and a third time made
+  4 markers (run s16's first try); with new guides one round cleared it.
 
 Buffers and nets take different prefixes (``eco_drive_buf*``,
 ``eco_drive_net*``): with one prefix for both, sign-off's reading of the

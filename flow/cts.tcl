@@ -2,7 +2,6 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
-hold_mouths
 read_constraints
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -625,5 +624,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $summary
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $summary
 
-release_mouths
 write_db $::env(OUTPUT)

@@ -2,7 +2,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
-hold_mouths
 set reports $::env(REPORTS)
 file mkdir $reports
 
@@ -43,7 +42,6 @@ report_tns -digits 3 >> $reports/dplace_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/dplace_timing.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $reports/dplace_timing.rpt
 
-release_mouths
 write_db $::env(OUTPUT)
 
 # PICTURE

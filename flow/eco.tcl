@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 set ::clock_tree_built 1
@@ -154,7 +153,6 @@ report_corners $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 
 # LEGALIZATION
-hold_mouths
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -193,6 +191,5 @@ if {[check_antennas]} {
   detailed_route -output_drc $reports/eco_${pass}_drc.rpt -droute_end_iter 12 -verbose 1
 }
 check_antennas -report_file $reports/eco_${pass}_antennas.rpt
-release_mouths
 
 write_db $::env(OUTPUT)

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/repair.tcl
 read_db $::env(INPUT)
 design_settings
 set ::clock_tree_built 1
@@ -77,7 +76,6 @@ set max_wire {}
 if {[info exists ::env(GRT_MAX_WIRE_UM)] && $::env(GRT_MAX_WIRE_UM) ne ""} {
   set max_wire [list -max_wire_length $::env(GRT_MAX_WIRE_UM)]
 }
-hold_mouths
 if {$repair} {
   # REPAIR
   # Timing repair with global-route parasitics, then an incremental route of the nets that it changed.
@@ -133,7 +131,6 @@ if {$repair} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
   check_placement -verbose
 }
-release_mouths
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # TIMING

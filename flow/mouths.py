@@ -257,18 +257,7 @@ for band in sorted(created):
     side, index = band
     print(f"mouths: {side} band {index}: {created[band]} buffers")
 
-# MOUTHS KEPT FREE
-# The soft blockages at the channel mouths steer global placement alone. Legalization takes the nearest
-# free sites, and the middle column beside a mouth is full, so the mouth buffers, repair buffers, clock
-# cells and antenna diodes filled the mouth of channel D to 31% in run s14 (27% after this stage's second
-# pass), against the floorplan's 30%. The legalization here holds a hard copy of each mouth blockage, which
-# goes again before the database is written; the later stages hold them the same way (flow/repair.tcl).
-mouth_boxes = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
-keep_outs = [odb.dbBlockage_create(block, box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in mouth_boxes]
-print(f"mouths: {len(keep_outs)} mouths held free while cells are legalized")
 tcl("global_connect")
 tcl("detailed_placement -max_displacement {400 200}")
 tcl("check_placement")
-for keep_out in keep_outs:
-    odb.dbBlockage_destroy(keep_out)
 design.writeDb(output)

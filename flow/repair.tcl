@@ -18,31 +18,3 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$names
   }
 }
-
-# MOUTHS KEPT FREE
-# The soft blockages at the channel mouths steer global placement alone. Legalization takes the nearest
-# free sites, and the middle column beside a mouth is full, so repair buffers, clock cells and antenna
-# diodes went into the mouths (run s14: channel D's mouth 31% filled against the floorplan's 30%, 4 points
-# of it from the global route stage's repairs). A stage that legalizes holds a hard copy of each mouth
-# blockage while it runs and removes the copies before it writes its database (flow/mouths.py the same).
-proc hold_mouths {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set ::mouth_keep_outs {}
-  foreach box $boxes {
-    lappend ::mouth_keep_outs [odb::dbBlockage_create $block {*}$box]
-  }
-  puts "mouths: [llength $boxes] mouths held free while cells are legalized"
-}
-
-proc release_mouths {} {
-  foreach keep_out $::mouth_keep_outs {
-    odb::dbBlockage_destroy $keep_out
-  }
-  set ::mouth_keep_outs {}
-}
