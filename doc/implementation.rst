@@ -215,8 +215,11 @@ placement (commit 6b336bd). Every mouth stayed empty, but the global route
 stage read -3.400 ns setup and -0.413 ns hold before its repairs (run s12:
 -2.234 ns), its setup repair's incremental route stopped (GRT-0228), the
 hold repair added 788 buffers (run s13: 209), and the stage ended at
--2.013 ns, on a path through nine of those delay cells. The cause was not
-traced; the change was taken out again and the mouth stays a listed miss.
+-2.013 ns, on a path through nine of those delay cells. Its detailed
+route left 75 markers (run s13: 3), 50 of them Metal4 shorts at x 1,500 to
+1,600 um and y 600 to 700 um, inside channel D behind its mouth, where the
+legalizer had put what the mouth no longer took. The timing cause was not
+traced. The change was taken out again and the mouth stays a listed miss.
 
 Pins
 ----
