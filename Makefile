@@ -132,7 +132,10 @@ endef
 $(eval $(call eco_stage,14_eco,$(B)/13_shorts.odb,drivers))
 $(eval $(call eco_stage,15_eco,$(B)/14_eco.odb,timing))
 $(eval $(call route_stage,16_shorts,$(B)/15_eco.odb,flow/shorts_eco.tcl,SHORTS=flow/shorts.tcl $(shell sha256sum flow/shorts.tcl)))
-FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/16_shorts.odb,$(B)/13_shorts.odb)
+# 17_shorts reroutes the shorts that 16_shorts left once more, in an openroad session of its own
+# (flow/shorts_session.tcl).
+$(eval $(call route_stage,17_shorts,$(B)/16_shorts.odb,flow/shorts_session.tcl))
+FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/17_shorts.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
@@ -148,7 +151,7 @@ cts: $(B)/10_cts.odb
 grt: $(B)/12_grt.odb
 drt: $(B)/13_drt.odb
 shorts: $(B)/13_shorts.odb
-route-eco: $(B)/16_shorts.odb
+route-eco: $(B)/17_shorts.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 

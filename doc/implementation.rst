@@ -361,15 +361,26 @@ destroyed), a detailed route and an antenna round:
   by cell sizing alone, so that every net keeps its route, and hold with
   the global route stage's margin of 0.05 ns.
 - ``16_shorts``: the shorts stage once more, on the ECO's last markers
-  (``flow/shorts_eco.tcl``), then up to two more rounds on the nets of the
-  markers left, each with new guides from an incremental global route
-  (the nets marked by reconnecting one load) before the detailed route. A
-  round's database replaces the stage's output only when it leaves fewer
-  markers. On run s14's ECO result the first round took 2 markers to 1
-  (``net11805`` with ``u_tail_canceller.result[36]``, on Metal5 over SB4's
-  north edge, the only two nets with a wire within 2 um of it); rerouted
-  on their old guides the two nets met there again, and a third time made
-  4 markers (run s16's first try); with new guides one round cleared it.
+  (``flow/shorts_eco.tcl``).
+- ``17_shorts``: the nets of the shorts left, rerouted once more in an
+  openroad session of their own (``flow/shorts_session.tcl``): in name
+  order, an incremental global route (each net marked by reconnecting one
+  load), their wires destroyed, and the detailed route. The output keeps
+  the round only when it leaves fewer markers.
+
+On run s14's ECO result ``16_shorts`` took 2 markers to 1: ``net11805``
+(the net of hold buffer ``hold11814``) with ``u_tail_canceller.result[36]``,
+on Metal5 at 592.04, 1188.18 um, over SB4 just below its north edge
+(1,195.04 um), where no other net had a wire within 2 um. Two and three
+further rounds on those two nets inside the stage's session (run s16's
+first tries) made 1, 1 and 4 markers; the same round read from the
+stage's database in a session of its own made 0, at 4 and at 6 threads.
+The incremental global route gave back the same guides, so the session is
+what differed; why was not found. The guides show where the short comes
+from: the global route cell row from 1,188.0 to 1,195.2 um straddles SB4's
+north edge, and ``net11805``'s guide steps up one row and back on Metal4
+at x 590.4 to 604.8 um, over the macro, where the detailed route can only
+jog on Metal5 across its neighbours' tracks.
 
 Buffers and nets take different prefixes (``eco_drive_buf*``,
 ``eco_drive_net*``): with one prefix for both, sign-off's reading of the
