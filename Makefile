@@ -135,7 +135,9 @@ $(eval $(call route_stage,16_shorts,$(B)/15_eco.odb,flow/shorts_eco.tcl,SHORTS=f
 # 17_shorts reroutes the shorts that 16_shorts left once more, in an openroad session of its own
 # (flow/shorts_session.tcl).
 $(eval $(call route_stage,17_shorts,$(B)/16_shorts.odb,flow/shorts_session.tcl))
-FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/17_shorts.odb,$(B)/13_shorts.odb)
+# 18_hold puts a delay cell beside each load pin of flow/hold_pins.txt (flow/hold_pins.tcl).
+$(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum flow/hold_pins.txt)))
+FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/18_hold.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell views.
@@ -151,7 +153,7 @@ cts: $(B)/10_cts.odb
 grt: $(B)/12_grt.odb
 drt: $(B)/13_drt.odb
 shorts: $(B)/13_shorts.odb
-route-eco: $(B)/17_shorts.odb
+route-eco: $(B)/18_hold.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 
