@@ -212,9 +212,10 @@ filled after the clock tree, 27% after the second mouth pass and 31% after
 the global route stage's repairs, against the floorplan's 30%. Run s17
 held a hard copy of each mouth blockage in every legalization after global
 placement (commit 6b336bd). Every mouth stayed empty, but the global route
-stage read -3.400 ns setup and -0.413 ns hold before its repairs (run s12:
--2.234 ns), its setup repair's incremental route stopped (GRT-0228), the
-hold repair added 788 buffers (run s13: 209), and the stage ended at
+stage's setup repair started from -2.189 ns (run s13: -2.234 ns), its
+incremental route stopped (GRT-0228), the hold repair started from 579
+endpoints (run s13: 228) and added 788 buffers (run s13: 209), and the
+stage ended at
 -2.013 ns, on a path through nine of those delay cells. Its detailed
 route left 75 markers (run s13: 3), 50 of them Metal4 shorts at x 1,500 to
 1,600 um and y 600 to 700 um, inside channel D behind its mouth, where the
@@ -367,6 +368,13 @@ destroyed), a detailed route and an antenna round:
   order, an incremental global route (each net marked by reconnecting one
   load), their wires destroyed, and the detailed route. The output keeps
   the round only when it leaves fewer markers.
+- ``18_hold``: one ``sg13g2_dlygate4sd1_1`` beside each load pin listed in
+  ``flow/hold_pins.txt`` (with the run that showed its miss), only that
+  cell legalized, guides from an incremental global route and a detailed
+  route with no wire destroyed (``flow/hold_pins.tcl``). The flow's own
+  timing reads both corners in one session and cannot judge these
+  misses: it put run s16's last one at -0.112 ns where sign-off read
+  -0.004 ns.
 
 On run s14's ECO result ``16_shorts`` took 2 markers to 1: ``net11805``
 (the net of hold buffer ``hold11814``) with ``u_tail_canceller.result[36]``,

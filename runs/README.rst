@@ -348,3 +348,33 @@ own reports at the slow corner unless the column says otherwise. A record
      - 6 markers (2 before)
      - 
      - s13_s15_route_eco.rst
+   * - s16 first tries
+     - 6b336bd and 91cd3ae, run s14's build folder
+     - post-ECO shorts stage with rounds in its own session
+     - 
+     - 
+     - 
+     - 
+     - 1 marker kept (rounds: 1, 4; then 1, 1)
+     - 
+     - s16_s18_shorts_hold.rst
+   * - s17 trial
+     - 6b336bd (mouths held hard), run s14's build folder from ``8_mouths``
+     - detailed route, stopped
+     - -2.013 (global route stage)
+     - 
+     - -0.042 (global route stage)
+     - 1 marker after the first route
+     - 75 markers
+     - 
+     - s16_s18_shorts_hold.rst
+   * - s16
+     - 2b36c7a, run s14's build folder (``17_shorts`` on)
+     - A0 sign-off to 1,500 s (routing, LVS, slack), own checks
+     - +0.099 (sign-off)
+     - 0
+     - -0.004 (sign-off, fast, 1 endpoint)
+     - 
+     - 0 markers; sign-off routing and LVS pass
+     - 
+     - s16_s18_shorts_hold.rst
