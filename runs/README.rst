@@ -378,3 +378,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers; sign-off routing and LVS pass
      - 
      - s16_s18_shorts_hold.rst
+   * - s18
+     - b4a289f, run s16's build folder (``18_hold`` on)
+     - A0 and A1 sign-off, rtl alone, own checks
+     - +0.099 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast; A1 the same)
+     - 
+     - 0 markers; sign-off routing, LVS and DRC pass
+     - 1.09171e+06 (sign-off record); 54.7% utilization
+     - s16_s18_shorts_hold.rst

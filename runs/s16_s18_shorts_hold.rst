@@ -134,3 +134,41 @@ The legalizations moved cells up to 181 um. What the mouth no longer took
 went deeper into channel D, where the shorts are. The timing cause was not
 traced. The change was taken out (91cd3ae); the east mouth stays a listed
 miss.
+
+Run s18 at sign-off
+-------------------
+
+``18_hold`` placed ``eco_hold_buf13477`` (``sg13g2_dlygate4sd1_1``) at
+394.56, 1209.6 um and its detailed route ended with 0 markers, at 6
+threads as in the stage.
+
+A0: ``SIGNOFF FAIL``, 28 passed; failed rtl alone. DRC passed (3,826 s),
+gate-level simulation 24 of 24, mutants 2 of 2. The rtl check failed in
+the whole run (3 of 105 outputs, ``ahb_hrdata[22]``, ``[27]``, ``[30]``,
+and 1,076 of 6,411 registers, 3,057 s, with 111 RTL registers reported
+without a partner) and passed alone on the same database (``make
+signoff-rtl``, 6 of 6 items, 76 s), as on runs s12 and s13; it stands as
+a ``tool:`` row.
+
+- setup +0.0986 ns slow (func; ``u_corr_bank.fetch_rd[0]_reg`` to
+  ``root_x_i[3]_reg``, as run s14), +1.4409 ns typical, +2.1487 ns fast;
+- hold +0.0278 ns fast in func and shift (the next endpoint of run s16),
+  +0.0734 ns slow, +0.0658 ns typical; ``req_men[4]_reg/D`` no longer among
+  the worst;
+- routing 6 of 6 and LVS 11 of 11 pass; electrical 19 of 19 (no slew,
+  capacitance or fanout miss); antenna, IR, equivalence, clocks, power,
+  macros, crossings, coverage, bench pass.
+
+A1 on run s18: the ECO took 1 + 25 spares and touched 66 nets (as on run
+s14), 0 antenna violations; the layer comparison found 0 differences on
+every base layer and its planted fault was found. A1 sign-off: setup
++0.0986 ns slow, hold +0.0278 ns fast, routing and LVS pass; slack failed
+only on the pending row for run s14's A1 hold miss, which nothing failed
+under, and that row was removed. ``SIGNOFF FAIL``, 28 passed; failed
+slack (that row alone); open rtl: the whole run failed it under its
+``tool:`` row (2,916 s) and ``make a1-signoff-rtl`` passed it (6 of 6,
+69 s). DRC passed (4,250 s).
+
+Own checks on run s18's final database: four-state and scan shift (983
+cycles, 6,544 flops) pass, the views were written, and the floorplan check
+fails on the east mouth alone (31%).

@@ -16,18 +16,23 @@ The design is **not signed off**. RTL is frozen (commit b1023ce) and the
 outline is fixed from the routed cell area of run d2. From a clean checkout
 at 8ca10df, `make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1` ran from
 synthesis through every sign-off step in one command (run s8); the current
-flow has not run so in one command. Run s14 (the route ECO in two passes
-after the shorts stage, on run s13's routed database) meets setup and hold
-in every mode and corner and every slew, capacitance and fanout limit,
-and passes DRC, antennas, IR drop, equivalence, clocks and gate-level
-simulation on A0. It still has one Metal5 short at SB4's north edge (and
-the LVS short it makes) and the east channel's mouth 31% filled against
-the floorplan's 30%. Its rtl comparison passed; on runs s12 and s13 the
-same check failed in the whole sign-off run and passed alone on the same
-databases (`make signoff-rtl`). A1 on run s14 passes its layer comparison,
-DRC, antennas, routing and LVS (the ECO's reroute cleared A0's short),
-misses hold by 0.001 ns at the fast corner, and fails the rtl comparison in
-the whole run while it passes alone (a `tool:` row). Every miss stands in `signoff/pending`.
+flow has not run so in one command. Run s18 (run s14's routed database
+through the route ECO, the post-ECO shorts stage, a rerouting of the last
+shorts' nets in a session of their own and a delay cell at one listed hold
+pin) meets setup (+0.099 ns slow) and hold (+0.028 ns fast) in every mode
+and corner and every slew, capacitance and fanout limit, and passes
+routing (no short) and LVS on A0 and A1. A0's sign-off passed 28
+checks, DRC, antennas, IR drop, equivalence, clocks, gate-level simulation
+and mutants included, and failed only the rtl comparison, which failed in
+the whole run and passed alone on the same database (`make signoff-rtl`,
+76 s): the command's own unsteadiness, a `tool:` row, as on runs s12 and
+s13. A1's sign-off on run s18 passed 28 checks, DRC included; its rtl
+comparison failed in the whole run under the same `tool:` row and passed
+alone (69 s), and its slack check failed only on the pending row for run
+s14's A1 hold miss, which nothing failed under any more (the row is
+removed).
+The east channel's mouth is 31% filled against the floorplan's 30% (an own
+check). Every miss stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -37,16 +42,16 @@ the whole run while it passes alone (a `tool:` row). Every miss stands in `signo
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 54.7% (run s14, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s14 |
+| utilization, routed | 56% | 54.7% (runs s14 and s18, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s14, s18 |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s14 |
-| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s14, `make signoff-scan` |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s14, s18 |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s14, s18, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
 | global route | no overflow | 1 overflow marker after the first route (runs s9 and s12), 4 (run s8), at macro pin rows | runs/s8, s9, s12 |
-| static IR drop | 3% per rail | passes in run s14's sign-off; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s13, s14 |
-| setup and hold, every mode and corner | no violation | met on A0: setup +0.099 ns slow, hold +0.003 ns fast (run s14 sign-off); A1 hold -0.001 ns fast; run s13 -0.478 ns, run s9 -2.884 ns | runs/s14, s13, s9 |
-| DRC, LVS, antennas | clean | DRC and antennas clean (A0 and A1); 1 Metal5 short at SB4's north edge and the LVS short it makes (run s13: 3) | runs/s14 |
+| static IR drop | 3% per rail | passes in the sign-off of runs s14 and s18; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s13, s14, s18 |
+| setup and hold, every mode and corner | no violation | met on A0 and A1: setup +0.099 ns slow, hold +0.028 ns fast (run s18 sign-off); run s16 hold -0.004 ns fast, run s14 +0.003 ns (A1 -0.001), run s13 setup -0.478 ns, run s9 -2.884 ns | runs/s18, s16, s14, s13, s9 |
+| DRC, LVS, antennas | clean | DRC, routing, LVS and antennas clean on A0 and A1 (run s18); run s14: 1 Metal5 short at SB4's north edge and its LVS short (run s13: 3) | runs/s18, s14 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -70,18 +75,22 @@ Open, each with its figure in `signoff/pending`:
   Metal5 over the macros, taller channels and moving stray repair buffers
   out of them took the overflow after the tree from 7,228 (run r3) to 1
   marker after the first route (runs s9 to s13). Metal5 shorts at SB4's
-  north edge remain: 4 in run s12, 3 in run s13, 1 in run s14 after the
-  route ECO and a post-ECO shorts stage (rerouting every net within 10 um
-  of the markers made 6 of 2, run s15 trial);
+  north edge came out of every detailed route (4 in run s12, 3 in run
+  s13, 1 in run s14 after the route ECO). The global route cell row from
+  1,188.0 to 1,195.2 um straddles SB4's north edge (1,195.04 um), and
+  guides step across it on Metal4 over the macro. Run s16's `17_shorts`
+  (the last short's nets rerouted in a session of their own) cleared run
+  s14's last short; the same round inside the earlier session did not, and
+  why is not known. The cause in the global route stays open;
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
   and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
-  On run s14's routed database the ECO takes 1 spare for change 1 and 25
+  On run s18's routed database the ECO takes 1 spare for change 1 and 25
   for change 2 (13 for the logic, 12 inverters that split its long wires),
-  the layer comparison and its planted fault pass, and A1's sign-off misses
-  hold by 0.001 ns at the fast corner and the rtl comparison of the whole
-  run (it passes alone).
+  66 nets; the layer comparison and its planted fault pass, and A1 meets
+  setup and hold and passes routing, LVS and DRC; its rtl comparison
+  fails in the whole run and passes alone (a `tool:` row).
 - timing after routing: with wire values fitted to sign-off's extraction
   (run s12) the global route's repair sees the routed loads, and setup
   went from -2.884 ns on 364 endpoints (run s9) to -0.478 ns on 5 (run
@@ -89,15 +98,24 @@ Open, each with its figure in `signoff/pending`:
   2.2 mm for 0.55 mm of spread) behind weak drivers. The route ECO
   (`ROUTE_ECO=1`, the default) buffers the drivers of nets over the limits
   on the extracted routing, extracts again and repairs setup by sizing and
-  hold; on run s14 it left no timing or electrical miss on A0.
+  hold; on run s14 it left no timing or electrical miss on A0. The
+  flow's own timing reads both corners in one session and misjudges hold
+  (-0.112 ns where sign-off read -0.004 ns on run s16), so a hold miss
+  that sign-off shows is listed by pin in `flow/hold_pins.txt` and
+  `18_hold` puts a delay cell beside it on the routed database.
 - the rtl comparison is not steady: in the whole sign-off run it failed on
-  runs s12 and s13 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076 registers,
-  after about 3,400 s) and passed on run s14 (2,860 s); on A1 it failed in
+  runs s12, s13 and s18 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076
+  registers, after about 3,000 to 3,500 s, with 111 RTL registers reported
+  without a partner) and passed on run s14 (2,860 s); on A1 it failed in
   the whole run of runs s13 and s14. Alone on the same databases (`make
   signoff-rtl`, `make a1-signoff-rtl`) it passed in 67 to 81 s each time.
-  Where the whole run fails it, the alone run stands in, as a `tool:` row.
+  The alone run stands in, as a `tool:` row for A0 and for A1.
 - the east channel's mouth: 31% filled against the floorplan check's 30%
-  (run s14; 77 mouth buffers, 9 antenna diodes, 3 clock buffers).
+  (runs s14 and s18; 77 mouth buffers, 9 antenna diodes, 3 clock
+  buffers). Holding every mouth empty in each legalization (run s17) moved
+  those cells deeper into channel D: 75 detailed route markers there
+  against 3, and 788 hold buffers at the global route against 209; that
+  change was taken out.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -118,7 +136,7 @@ signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the flow th
 placement, `signoff run --early` on the placed database and the floorplan
 check, and ends with `ci: N passed, N failed`.
 
-Other targets: `make dplace` (flow to detailed placement), `make grt`, `make shorts`,
+Other targets: `make dplace` (flow to detailed placement), `make grt`, `make shorts`, `make route-eco` (the route ECO through `18_hold`),
 `make gds`, `make cells` (cells per unit), `make scan-shift` (shift through
 every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
