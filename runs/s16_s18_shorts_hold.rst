@@ -172,3 +172,6 @@ slack (that row alone); open rtl: the whole run failed it under its
 Own checks on run s18's final database: four-state and scan shift (983
 cycles, 6,544 flops) pass, the views were written, and the floorplan check
 fails on the east mouth alone (31%).
+
+Layout pictures: ``s16_routed.png`` and ``s18_routed.png`` (the final
+stage's drawings of runs s16 and s18).
