@@ -24,12 +24,14 @@ all: dplace
 # A stage's stamp holds the hash of its inputs and settings ($(1), $(2)). It is dated just
 # before the stage's output ($(3)) when that output was built from the same hash, and renewed
 # only when the hash changes, so a stage reruns on new content and never on a new date alone.
+# The new hash goes to a file named by the shell's process id, so that the sign-off's three
+# groups, which evaluate the same stamps at once, never move each other's file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if [ -e $(3) ] && cmp -s $@.new $(3).hash; then \
-	   mv $@.new $@; touch -r $(3) -d '-1 second' $@; \
-	 elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	 if [ -e $(3) ] && cmp -s $$new $(3).hash; then \
+	   mv $$new $@; touch -r $(3) -d '-1 second' $@; \
+	 elif cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
@@ -164,18 +166,32 @@ early: $(B)/5_gplace.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
 # The whole sign-off: the command on A0, the own checks on the final database, and the A1 stepping.
-# Every step runs, and the target fails when any of them failed.
-SIGNOFF_STEPS = signoff-a0 signoff-rtl views four-state signoff-scan signoff-floorplan a1-eco a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
+# The GDS is built first, alone; the three groups then run side by side, each step of a group after
+# the one before it, since A0's and A1's DRC take over an hour each. Every step runs, each step's
+# output goes to build/signoff/steps/STEP.log, and the target fails when the build or any step failed.
+SIGNOFF_A0_STEPS  = signoff-a0 signoff-rtl
+SIGNOFF_OWN_STEPS = views four-state signoff-scan signoff-floorplan
+SIGNOFF_A1_STEPS  = a1-eco a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
+SIGNOFF_LOGS      = build/signoff/steps
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
+	@$(MAKE) --no-print-directory gds || { echo "signoff: the build to GDS failed"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	for group in "$(SIGNOFF_A0_STEPS)" "$(SIGNOFF_OWN_STEPS)" "$(SIGNOFF_A1_STEPS)"; do \
+	  ( for step in $$group; do \
+	      echo "=== $$step started $$(date +%H:%M:%S)"; \
+	      if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	        echo passed > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step passed $$(date +%H:%M:%S)"; \
+	      else \
+	        echo FAILED > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step FAILED $$(date +%H:%M:%S)"; \
+	      fi; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_A0_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_A1_STEPS); do \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
