@@ -137,8 +137,13 @@ $(eval $(call route_stage,16_shorts,$(B)/15_eco.odb,flow/shorts_eco.tcl,SHORTS=f
 # 17_shorts reroutes the shorts that 16_shorts left once more, in an openroad session of its own
 # (flow/shorts_session.tcl).
 $(eval $(call route_stage,17_shorts,$(B)/16_shorts.odb,flow/shorts_session.tcl))
-# 18_hold puts a delay cell beside each load pin of flow/hold_pins.txt (flow/hold_pins.tcl).
-$(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum flow/hold_pins.txt)))
+# 18_hold puts a delay cell beside each load pin of flow/hold_pins.txt and each pin that the fast
+# corner's own timing finds below HOLD_MARGIN (flow/hold_pins.tcl, flow/hold_find.tcl).
+HOLD_MARGIN      ?= 0.0
+HOLD_SETUP_FLOOR ?= 0.5
+export HOLD_MARGIN HOLD_SETUP_FLOOR
+HOLD_INPUTS = flow/hold_pins.txt flow/hold_find.tcl flow/views.tcl
+$(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum $(HOLD_INPUTS)) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR)))
 FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/18_hold.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 

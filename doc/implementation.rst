@@ -369,12 +369,24 @@ destroyed), a detailed route and an antenna round:
   load), their wires destroyed, and the detailed route. The output keeps
   the round only when it leaves fewer markers.
 - ``18_hold``: one ``sg13g2_dlygate4sd1_1`` beside each load pin listed in
-  ``flow/hold_pins.txt`` (with the run that showed its miss), only that
-  cell legalized, guides from an incremental global route and a detailed
-  route with no wire destroyed (``flow/hold_pins.tcl``). The flow's own
-  timing reads both corners in one session and cannot judge these
-  misses: it put run s16's last one at -0.112 ns where sign-off read
-  -0.004 ns.
+  ``flow/hold_pins.txt`` (with the run that showed its miss) and beside
+  each endpoint that the fast corner's own timing finds below
+  ``HOLD_MARGIN`` (0 ns) in func or shift, when its slow-corner setup
+  slack stays above ``HOLD_SETUP_FLOOR`` (0.5 ns) in both modes; only the
+  new cells legalized, guides from an incremental global route and a
+  detailed route with no wire destroyed (``flow/hold_pins.tcl``). Each
+  corner and mode is timed in an openroad session of its own
+  (``flow/hold_find.tcl``) on an extraction written by ``views.tcl``, and
+  ``reports/hold_pins.rpt`` lists each pin found with its figures. With
+  both corners in one session the flow put run s16's last hold miss at
+  -0.112 ns where sign-off read -0.004 ns; in sessions of their own it
+  read -0.053 ns there (setup +1.299 ns, as sign-off) and -0.013 ns on
+  run s18, which sign-off passed at +0.028 ns. The fast reading is so
+  about 0.045 ns below sign-off's (the flow's 5% derates are one known
+  difference), and a margin of 0 leaves sign-off that much. The session
+  fails when more than 5,000 drivers lack parasitics (run s16's routed
+  database leaves 1,535: unread SRAM outputs and ports, spare cells); an
+  extraction holding one net made it fail with 70,316.
 
 On run s14's ECO result ``16_shorts`` took 2 markers to 1: ``net11805``
 (the net of hold buffer ``hold11814``) with ``u_tail_canceller.result[36]``,

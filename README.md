@@ -100,9 +100,11 @@ Open, each with its figure in `signoff/pending`:
   on the extracted routing, extracts again and repairs setup by sizing and
   hold; on run s14 it left no timing or electrical miss on A0. The
   flow's own timing reads both corners in one session and misjudges hold
-  (-0.112 ns where sign-off read -0.004 ns on run s16), so a hold miss
-  that sign-off shows is listed by pin in `flow/hold_pins.txt` and
-  `18_hold` puts a delay cell beside it on the routed database.
+  (-0.112 ns where sign-off read -0.004 ns on run s16), so `18_hold`
+  times the routed database again one corner and mode a session, and
+  puts a delay cell beside each endpoint under 0 ns at the fast corner
+  that has setup slack to spare, and beside each pin listed by hand in
+  `flow/hold_pins.txt`.
 - the rtl comparison is not steady: in the whole sign-off run it failed on
   runs s12, s13 and s18 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076
   registers, after about 3,000 to 3,500 s, with 111 RTL registers reported
@@ -140,12 +142,16 @@ Other targets: `make dplace` (flow to detailed placement), `make grt`, `make sho
 `make gds`, `make cells` (cells per unit), `make scan-shift` (shift through
 every chain of the stitched netlist), `make views` (hand-off views: LEF,
 netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
-whole sign-off: the command on A0, the views, the own checks on the final
-database, the rtl check alone on A0 and A1 (`make signoff-rtl`,
-`make a1-signoff-rtl`), and the A1 stepping through `eco/eco.mk`). `LANES`, `THREADS`,
+whole sign-off: the GDS first, then three groups side by side, each step's
+output in `build/signoff/steps`: the command on A0 and the rtl check alone
+(`make signoff-rtl`); the views and the own checks on the final database;
+the A1 stepping through `eco/eco.mk` with the command and its rtl check
+alone (`make a1-signoff-rtl`)). `LANES`, `THREADS`,
 `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass),
 `ROUTE_ECO` (1, the default, puts the route ECO stages, `make route-eco`, before the final stage),
-`GRT_MAX_WIRE_UM` (splits longer wires in the global route stage's repair; empty by default)
+`GRT_MAX_WIRE_UM` (splits longer wires in the global route stage's repair; empty by default),
+`HOLD_MARGIN` and `HOLD_SETUP_FLOOR` (0 and 0.5 ns: `18_hold` delays fast-corner endpoints below the
+first whose slow-corner setup slack is above the second)
 and `RECORD` (1 has the sign-off command write its main figures to
 `runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
 ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
