@@ -1,0 +1,117 @@
+S19 to S20: a clean run, a hold stage that finds its pins, mouth trial
+=====================================================================
+
+- s19: a fresh clone of 6024fdb (the three sign-off groups side by side),
+  ``make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1`` from an empty build
+  folder, synthesis to the last sign-off step in one command.
+- s19h: f359166 (``18_hold`` finds its own pins) on a copy of run s18's
+  build folder, whose stages up to ``17_shorts`` have the same inputs
+  (the content stamps held; only ``18_hold`` and the stages after it
+  ran); ``make signoff THREADS=4 ALLOW_OVERFLOW=1 RECORD=1``.
+- s20 trial: 5f2218e (mouth buffers spread along the column's edge; the
+  strip above a macro's north edge taken on Metal2 to Metal4 in the
+  global route stage) on a copy of run s13's build folder from
+  ``8_mouths``, ``make gds THREADS=4 ALLOW_OVERFLOW=1``.
+- Scratch sessions (not kept): the new ``18_hold`` on run s16's
+  ``17_shorts.odb`` at 3 threads; ``flow/hold_find.tcl`` on that
+  database with an extraction that holds one net; the floorplan check on
+  run s13's and run s20's databases after ``9_dplace``, ``11_mouths`` and
+  ``12_grt``; a count of global route guides in the router rows that
+  macros' north edges cut (probe script, not kept).
+
+The hold stage
+--------------
+
+``18_hold`` now times the routed database again before it edits it: one
+extraction a corner (``views.tcl``) and one openroad session a corner and
+mode (``flow/hold_find.tcl``). Every endpoint under 0 ns at the fast
+corner whose setup slack at the slow corner stays over 0.5 ns in func and
+in shift gets a delay cell, beside the pins listed by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (run s16's ``17_shorts.odb``)
+     - fast hold, own session
+     - slow setup, func / shift
+     - sign-off on run s16
+   * - ``u_sample_buffer.req_men[4]_reg/D``
+     - -0.0525 ns
+     - +1.2989 / +32.97 ns
+     - hold -0.004, setup +1.299 ns
+   * - ``u_fft_link.queue_count[0]_reg/D``
+     - -0.0338 ns
+     - +1.7677 / +33.43 ns
+     - hold passed
+   * - ``u_fft_link.queue_count[1]_reg/D``
+     - -0.0029 ns
+     - +1.5696 / +33.24 ns
+     - hold passed
+
+The slow setup figure equals sign-off's; the fast hold figure reads about
+0.045 ns below it (run s16's worst -0.053 against -0.004, run s18's worst
+-0.013 against +0.028). The flow's 5% derates are one difference; the
+rest was not traced. With both corners in one session the final stage had
+read the first path at -0.112 ns. The three cells routed to 0 markers
+and 0 antenna violations in the scratch session, and the result read no
+endpoint under +0.03 ns in either mode there. An extraction holding one
+net made ``hold_find.tcl`` fail (70,316 drivers without parasitics,
+against 1,535 on the routed database: unread SRAM outputs and ports,
+spare cells).
+
+Run s19h at sign-off
+--------------------
+
+``make signoff`` ran ``18_hold`` to GDS and the three groups in 105
+minutes and ended ``signoff: 10 passed, 1 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff-a0``
+     - SIGNOFF OPEN, 28 passed; rtl open under its ``tool:`` row (3,427 s:
+       ``ahb_hrdata[22]``, ``[27]``, ``[30]`` and 1,076 of 6,411
+       registers, 111 RTL registers without a partner, as runs s12, s13
+       and s18); DRC 4,434 s, LVS, routing, antennas, IR, equivalence,
+       clocks, gate-level simulation, mutants and coverage pass
+   * - ``signoff-rtl`` (alone)
+     - 6 of 6 pass, 65 s
+   * - ``views``, ``four-state``, ``signoff-scan``
+     - pass (983 shift cycles)
+   * - ``signoff-floorplan``
+     - fails: east channel y 687.52 to 791.02 um, mouth 31% filled (at
+       most 30%)
+   * - ``a1-eco``, ``a1-xor``, ``a1-xor-fault``
+     - pass: 1 spare for change 1, 25 for change 2, 66 nets, 0 antenna
+       violations; 0 layer differences; the planted fault found (3 Activ
+       differences)
+   * - ``a1-signoff``
+     - SIGNOFF OPEN, 29 passed; rtl open under its ``tool:`` row
+       (3,590 s); DRC 4,349 s
+   * - ``a1-signoff-rtl`` (alone)
+     - 6 of 6 pass, 79 s
+
+Sign-off timing, A0 (A1 the same to the picosecond):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - func
+     - +0.0986 ns (``u_corr_bank.root_x_i[3]_reg/D``)
+     - +0.0734 ns (SRAM ``A_DIN[49]`` of eq bank 0)
+     - +0.0630 ns (``u_ir_store.fl_rvalid_reg/D``)
+   * - shift
+     - +27.181 ns
+     - +0.0733 ns
+     - +0.0630 ns
+
+Hold at the fast corner went from +0.028 ns (run s18, one cell) to
++0.063 ns with the two cells that the stage found. Setup is unchanged.
+Sign-off's record (``runs/signoff.csv``): cell area 1.0917e+06 um2,
+wire 4.8656e+06 um, 58.05 mW; the floorplan check read utilization 54.7%.
