@@ -37,37 +37,6 @@ proc top_metal_guides {file} {
   return $count
 }
 
-# MACRO TOP ROWS
-# The global router's cells are 7.2 um square from the die's origin. Where a macro's north edge lies in
-# the upper half of a cell row, the router still counted Metal2 to Metal4 tracks in that row over the macro:
-# run s13 drew 882 guides on those layers in the row from 1,188.0 to 1,195.2 um over SB4 (north edge
-# 1,195.04), where only 0.16 um is free, and the detailed route turned them into Metal5 jogs over the
-# macro (run s14's last short, net11805 at 592.04, 1,188.18). The strip from such an edge up to the row's
-# top gets an obstruction on Metal2 to Metal4, so that the router sees the whole row taken there. The strip
-# is at most half a row (3.6 um), and lies inside the N-well halo (2.5 um) for every macro of this
-# floorplan (SB4 0.16 um, IR1 and IR3 1.66 um), so no cell loses pin access.
-set gcell_um 7.2
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set gcell [expr {round($gcell_um * $dbu)}]
-set core_top [[$block getCoreArea] yMax]
-set strips 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set top [$box yMax]
-  set row_top [expr {($top / $gcell + 1) * $gcell}]
-  if {$top % $gcell == 0 || $row_top > $core_top} continue
-  if {2 * ($top % $gcell) <= $gcell} continue
-  foreach layer {Metal2 Metal3 Metal4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $top [$box xMax] $row_top
-  }
-  incr strips
-  puts "grt: [$inst getName] north edge at [expr {$top / double($dbu)}] um, Metal2 to Metal4 taken up to\
-    [expr {$row_top / double($dbu)}] um"
-}
-puts "grt: $strips macro top rows taken on Metal2 to Metal4"
-
 # GLOBAL ROUTE
 # A congested result is kept so that its report and timing can be read, and the stage then fails. With
 # ALLOW_OVERFLOW=1 it goes on, so that a first pass reaches a routed database with every miss known. Timing
