@@ -396,11 +396,16 @@ further rounds on those two nets inside the stage's session (run s16's
 first tries) made 1, 1 and 4 markers; the same round read from the
 stage's database in a session of its own made 0, at 4 and at 6 threads.
 The incremental global route gave back the same guides, so the session is
-what differed; why was not found. The guides show where the short comes
-from: the global route cell row from 1,188.0 to 1,195.2 um straddles SB4's
-north edge, and ``net11805``'s guide steps up one row and back on Metal4
-at x 590.4 to 604.8 um, over the macro, where the detailed route can only
-jog on Metal5 across its neighbours' tracks.
+what differed; why was not found. The short lies in the global route
+cell row from 1,188.0 to 1,195.2 um, which straddles SB4's north edge.
+SB4 stands mirrored (MX), as do IR1 and IR3, so that edge carries its 348
+signal pins, and the Metal2 to Metal4 guides in that row (run s13: 253,
+264 and 365) are their access, where ``net11805``'s guide runs along the
+pin row on Metal5 and steps on Metal4 at x 590.4 to 604.8 um. An
+obstruction on Metal2 to Metal4 over the strip above such edges (trial
+s20) blocked that access: 2,953 detailed route violations after the fifth
+iteration, against 212, and was taken out. What remains is a crowded pin
+row, not a wrong guide.
 
 Buffers and nets take different prefixes (``eco_drive_buf*``,
 ``eco_drive_net*``): with one prefix for both, sign-off's reading of the

@@ -115,3 +115,62 @@ Hold at the fast corner went from +0.028 ns (run s18, one cell) to
 +0.063 ns with the two cells that the stage found. Setup is unchanged.
 Sign-off's record (``runs/signoff.csv``): cell area 1.0917e+06 um2,
 wire 4.8656e+06 um, 58.05 mW; the floorplan check read utilization 54.7%.
+
+Run s20 trial: spread mouth buffers, strips over macros' north edges
+--------------------------------------------------------------------
+
+Two changes on run s13's build folder from ``8_mouths`` (5f2218e):
+
+- ``flow/mouths.py`` puts a band's single-group mouth buffers in the
+  middle column along the stack's edge, spread over the band's height
+  three deep, where they had stood stacked at one point and were
+  legalized into a blob (run s18: 77 of channel D's buffers, 27 points of
+  its mouth's 31%).
+- ``flow/grt.tcl`` put an obstruction on Metal2 to Metal4 over the strip
+  from a macro's north edge to the top of its router row, where that edge
+  lies in the row's upper half (SB4 0.16 um, IR1 and IR3 1.66 um), taken
+  for steps over the macro in the guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run s20
+     - run s13
+   * - fullest mouth after ``9_dplace`` (floorplan check)
+     - 12%
+     - 12%
+   * - after ``11_mouths``
+     - 18%
+     - 27%
+   * - after ``12_grt``
+     - 18% (check passes)
+     - 31%
+   * - overflow after the first route
+     - 2 markers (Metal4, y 691.2 to 698.4 um)
+     - 1
+   * - setup repair at the global route: start, end
+     - -3.041, -0.341 ns (21 endpoints)
+     - -2.234, -0.147 ns (3 endpoints)
+   * - hold repair at the global route
+     - 243 endpoints, 1 buffer, ended at -0.005 ns
+     - 228 endpoints, 209 buffers, ended at +0.050 ns
+   * - overflow left by the repairs' incremental routes
+     - 17 markers of 1 each (12 at the die's west edge, y 612 to
+       698 um)
+     - 1
+   * - guides on Metal2 to Metal4 in the router rows of SB4's, IR1's and
+       IR3's north edges
+     - SB4 319, 322, 321; IR1 131, 135, 135; IR3 133, 132, 138
+     - SB4 253, 264, 365; IR3 112, 110, 73
+   * - detailed route violations after iterations 1 to 5
+     - 27,968; 9,525; 8,403; 3,304; 2,953 (stopped)
+     - 24,831; 5,787; 4,952; 361; 229
+
+The strips did not clear the guides, and 2,053 of the 2,953 violations
+were shorts with them, at y 1,423.9 to 1,424.1 um (Metal1, Metal2) and
+1,195.0 um (Metal2). SB4, IR1 and IR3 stand mirrored (MX): their 348,
+186 and 186 signal pins lie on those north edges, so the guides in the
+rows are pin access, and the strips closed it. The run was stopped in the
+detailed route and the strips taken out (0c979a8). The mouth spread is
+judged alone in trial s21.

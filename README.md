@@ -76,12 +76,13 @@ Open, each with its figure in `signoff/pending`:
   out of them took the overflow after the tree from 7,228 (run r3) to 1
   marker after the first route (runs s9 to s13). Metal5 shorts at SB4's
   north edge came out of every detailed route (4 in run s12, 3 in run
-  s13, 1 in run s14 after the route ECO). The global route cell row from
-  1,188.0 to 1,195.2 um straddles SB4's north edge (1,195.04 um), and
-  guides step across it on Metal4 over the macro. Run s16's `17_shorts`
-  (the last short's nets rerouted in a session of their own) cleared run
-  s14's last short; the same round inside the earlier session did not, and
-  why is not known. The cause in the global route stays open;
+  s13, 1 in run s14 after the route ECO). SB4 stands mirrored, so its
+  north edge (1,195.04 um) carries its 348 signal pins, and the shorts lie
+  in that crowded pin row; an obstruction over the strip above the edge
+  blocked the pins (trial s20, 2,953 detailed route violations, taken
+  out). Run s16's `17_shorts` (the last short's nets rerouted in a session
+  of their own) cleared run s14's last short, and runs s18, s19 and s19h
+  have no short; why the round needs a session of its own is not known;
 - the cell count is 1.8 times the specification's estimate (the correlator
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
