@@ -388,3 +388,33 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers; sign-off routing, LVS and DRC pass
      - 1.09171e+06 (sign-off record); 54.7% utilization
      - s16_s18_shorts_hold.rst
+   * - s19h
+     - f359166, run s18's build folder (``18_hold`` on)
+     - ``make signoff``: A0 and A1 sign-off, rtl alone, own checks
+     - +0.099 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast; A1 the same)
+     - 
+     - 0 markers; sign-off routing, LVS and DRC pass
+     - 1.0917e+06 (sign-off record); 54.7% utilization
+     - s19_s20_clean_run_hold_finder.rst
+   * - s20 trial
+     - 5f2218e (mouths spread, strips over north edges), run s13's build folder from ``8_mouths``
+     - detailed route, stopped after 5 iterations
+     - -0.341 (global route stage's setup repair)
+     - 
+     - -0.005 (global route stage's hold repair)
+     - 2 markers after the first route, 17 after the repairs
+     - 2,953 violations after iteration 5
+     - 
+     - s19_s20_clean_run_hold_finder.rst
+   * - s21 trial
+     - 0c979a8 (mouths spread), run s20's build folder (``12_grt`` only)
+     - global route stage
+     - -0.477 (setup repair, when its incremental route stopped)
+     - 
+     - -0.071 (global route stage's hold repair)
+     - 2 markers after the first route, 7 at the stage's end
+     - 
+     - 
+     - s19_s20_clean_run_hold_finder.rst

@@ -174,3 +174,46 @@ were shorts with them, at y 1,423.9 to 1,424.1 um (Metal1, Metal2) and
 rows are pin access, and the strips closed it. The run was stopped in the
 detailed route and the strips taken out (0c979a8). The mouth spread is
 judged alone in trial s21.
+
+Run s21 trial: the mouth spread alone
+-------------------------------------
+
+0c979a8 (the mouth spread without the strips) on run s20's build folder,
+whose stages to ``11_mouths`` had the same inputs; only ``12_grt`` ran
+(4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run s21
+     - run s13
+   * - fullest mouth after ``12_grt`` (floorplan check)
+     - 18% (passes)
+     - 31%
+   * - overflow after the first route
+     - 2 markers, on Metal4 in the pin row of eq bank 1 (y 691.2 to
+       698.4 um; ``mouth_east1_7_net``, ``bank_dout[81]``)
+     - 1, in the same row
+   * - setup repair at the global route
+     - from -1.828 ns (541 endpoints) to -0.477 ns, when its incremental
+       route stopped (GRT-0228, an edge usage of 65535, as in run s17);
+       the stage then routed the repaired placement again in full
+     - from -2.234 to -0.147 ns (3 endpoints)
+   * - hold repair at the global route
+     - 194 endpoints, 107 buffers, ended at -0.071 ns
+     - 228 endpoints, 209 buffers, ended at +0.050 ns
+   * - the stage's last timing (both corners in one session)
+     - setup -1.074 ns (TNS -68.1), hold -0.267 ns (TNS -1.52)
+     - setup -1.444 ns (TNS -144.7), hold -0.002 ns
+   * - overflow markers at the stage's end
+     - 7 (y 640.8 to 698.4 um, below and in eq bank 1's pin row)
+     - 1
+
+The mouths met the floorplan check, but the setup repair's incremental
+route broke down as it did when the mouths were held empty (run s17), and
+the stage ended with worse hold and more overflow. Why the incremental
+route reaches an edge usage of 65535 was not traced. The spread was taken
+out again, so the flow is again the one that ran s19h; the east mouth
+stays a listed miss, and this trial is the next step to take up, with the
+incremental route's breakdown first.
