@@ -19,6 +19,27 @@ S19 to S20: a clean run, a hold stage that finds its pins, mouth trial
   ``12_grt``; a count of global route guides in the router rows that
   macros' north edges cut (probe script, not kept).
 
+Run s19: one command from a clean checkout
+------------------------------------------
+
+``make signoff`` built synthesis to GDS in 2 h 43 min at 8 threads beside
+the other runs of this record (synthesis and placement 2 min, the clock
+tree 10, ``12_grt`` 33, ``13_drt`` 43, ``13_shorts`` 9, ``14_eco`` 25,
+``15_eco`` 20, ``16_shorts`` 8, ``17_shorts`` 6, ``18_hold`` 6, final
+stage and GDS 2; stage logs' times). Every stage database from
+``1_synth.v`` to ``final.odb`` has the same md5 sum as run s18's (run
+s13's to ``13_shorts``, run s14's to ``16_shorts``, run s16's
+``17_shorts``), although runs s14 to s18 ran their later stages at 6
+threads.
+
+A0 sign-off: **SIGNOFF PASS**, 29 checks passed, DRC 3,933 s. The rtl
+comparison passed in the whole run (686 s; it noted that nothing failed
+under the pending ``tool:`` row), where on the same database it had
+failed in run s18's whole run at ``-j 4``. Setup +0.0986 ns slow, hold
++0.0278 ns fast in func and shift, +0.0734 ns slow. The own checks:
+views, four-state and scan shift (983 cycles) pass; the floorplan check
+fails on the east mouth, 31%.
+
 The hold stage
 --------------
 

@@ -12,27 +12,32 @@ file.
 
 ![placed layout](doc/layout_small.png)
 
-The design is **not signed off**. RTL is frozen (commit b1023ce) and the
-outline is fixed from the routed cell area of run d2. From a clean checkout
-at 8ca10df, `make signoff THREADS=8 ALLOW_OVERFLOW=1 RECORD=1` ran from
-synthesis through every sign-off step in one command (run s8); the current
-flow has not run so in one command. Run s18 (run s14's routed database
-through the route ECO, the post-ECO shorts stage, a rerouting of the last
-shorts' nets in a session of their own and a delay cell at one listed hold
-pin) meets setup (+0.099 ns slow) and hold (+0.028 ns fast) in every mode
-and corner and every slew, capacitance and fanout limit, and passes
-routing (no short) and LVS on A0 and A1. A0's sign-off passed 28
-checks, DRC, antennas, IR drop, equivalence, clocks, gate-level simulation
-and mutants included, and failed only the rtl comparison, which failed in
-the whole run and passed alone on the same database (`make signoff-rtl`,
-76 s): the command's own unsteadiness, a `tool:` row, as on runs s12 and
-s13. A1's sign-off on run s18 passed 28 checks, DRC included; its rtl
-comparison failed in the whole run under the same `tool:` row and passed
-alone (69 s), and its slack check failed only on the pending row for run
-s14's A1 hold miss, which nothing failed under any more (the row is
-removed).
-The east channel's mouth is 31% filled against the floorplan's 30% (an own
-check). Every miss stands in `signoff/pending`.
+The design is **not signed off** as a whole: the own floorplan check fails
+on one channel mouth, and the sign-off command's rtl comparison is not
+steady. RTL is frozen (commit b1023ce) and the outline is fixed from the
+routed cell area of run d2.
+
+From a fresh clone at 6024fdb, `make signoff THREADS=8 ALLOW_OVERFLOW=1
+RECORD=1` ran from synthesis through every sign-off step in one command
+(run s19: 2 h 43 min to GDS, then the three sign-off groups side by side).
+Every stage database came out bit for bit equal to run s18's (itself built
+from runs s13, s14 and s16 with the same inputs). The sign-off command
+gave A0 **SIGNOFF PASS** (29 checks, the rtl comparison included, DRC
+3,933 s): setup +0.099 ns slow and hold +0.028 ns fast in every mode and
+corner, every slew, capacitance and fanout limit, routing, LVS, DRC,
+antennas, IR drop, equivalence, clocks, gate-level simulation and
+mutants. The A1 stepping of run s19 is described in the run record.
+
+The current flow (`18_hold` now finds its hold pins from per-corner timing
+in sessions of their own) ran as run s19h on run s18's stages up to
+`17_shorts`: `make signoff` ended 10 passed, 1 failed. A0 and A1 meet setup
+(+0.099 ns) and hold (+0.063 ns fast), and pass DRC, LVS, routing and the
+rest (28 and 29 checks); their rtl comparison failed in the whole run and
+passed alone (`make signoff-rtl`, 65 s; `make a1-signoff-rtl`, 79 s), as
+on runs s12, s13 and s18, under `tool:` rows. The failed step is the
+floorplan check: the east channel's mouth is 31% filled against the
+floorplan's 30% (an own check; runs s14 to s19h). Every miss stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,16 +47,16 @@ check). Every miss stands in `signoff/pending`.
 | equalizer latency | at most 12 cycles | 10 | bench `workload` |
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | placed WNS -0.246 ns, TNS -0.246 ns (ideal clocks, placement parasitics) | runs/f1 |
 | placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 54.7% (runs s14 and s18, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s14, s18 |
+| utilization, routed | 56% | 54.7% (runs s14, s18, s19 and s19h, floorplan check on final.odb) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s14, s18, s19, s19h |
 | outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s14, s18 |
-| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s14, s18, `make signoff-scan` |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s14, s18, s19h |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s14, s18, s19, s19h, `make signoff-scan` |
 | clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
 | SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | 1 overflow marker after the first route (runs s9 and s12), 4 (run s8), at macro pin rows | runs/s8, s9, s12 |
-| static IR drop | 3% per rail | passes in the sign-off of runs s14 and s18; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s13, s14, s18 |
-| setup and hold, every mode and corner | no violation | met on A0 and A1: setup +0.099 ns slow, hold +0.028 ns fast (run s18 sign-off); run s16 hold -0.004 ns fast, run s14 +0.003 ns (A1 -0.001), run s13 setup -0.478 ns, run s9 -2.884 ns | runs/s18, s16, s14, s13, s9 |
-| DRC, LVS, antennas | clean | DRC, routing, LVS and antennas clean on A0 and A1 (run s18); run s14: 1 Metal5 short at SB4's north edge and its LVS short (run s13: 3) | runs/s18, s14 |
+| global route | no overflow | 1 overflow marker after the first route (runs s9, s12, s13 and s19), 4 (run s8), at macro pin rows | runs/s8, s9, s12, s19 |
+| static IR drop | 3% per rail | passes in the sign-off of runs s14, s18, s19 and s19h; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s9, s13, s14, s18 |
+| setup and hold, every mode and corner | no violation | met on A0 and A1: setup +0.099 ns slow, hold +0.063 ns fast (run s19h sign-off); +0.028 ns (runs s18 and s19); run s16 hold -0.004 ns fast, run s14 +0.003 ns (A1 -0.001), run s13 setup -0.478 ns, run s9 -2.884 ns | runs/s19h, s19, s18, s16, s14, s13, s9 |
+| DRC, LVS, antennas | clean | DRC, routing, LVS and antennas clean on A0 and A1 (runs s18, s19h; A0 of run s19); run s14: 1 Metal5 short at SB4's north edge and its LVS short (run s13: 3) | runs/s19h, s19, s18, s14 |
 | cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
 
 Figures from placement use ideal clocks and estimated wires. The bench
@@ -87,7 +92,7 @@ Open, each with its figure in `signoff/pending`:
   lanes and the equalizer are larger than planned);
 - the A1 stepping: its RTL and bench patches, ECO script, layer comparison
   and sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
-  On run s18's routed database the ECO takes 1 spare for change 1 and 25
+  On the routed database of runs s18 and s19h the ECO takes 1 spare for change 1 and 25
   for change 2 (13 for the logic, 12 inverters that split its long wires),
   66 nets; the layer comparison and its planted fault pass, and A1 meets
   setup and hold and passes routing, LVS and DRC; its rtl comparison
@@ -107,18 +112,22 @@ Open, each with its figure in `signoff/pending`:
   that has setup slack to spare, and beside each pin listed by hand in
   `flow/hold_pins.txt`.
 - the rtl comparison is not steady: in the whole sign-off run it failed on
-  runs s12, s13 and s18 (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076
+  runs s12, s13, s18 and s19h (`ahb_hrdata[22]`, `[27]`, `[30]` and 1,076
   registers, after about 3,000 to 3,500 s, with 111 RTL registers reported
-  without a partner) and passed on run s14 (2,860 s); on A1 it failed in
-  the whole run of runs s13 and s14. Alone on the same databases (`make
+  without a partner) and passed on runs s14 (2,860 s) and s19 (686 s, at
+  `-j 8`, on a database equal to run s18's); on A1 it failed in the whole
+  run of runs s13, s14 and s19h. Alone on the same databases (`make
   signoff-rtl`, `make a1-signoff-rtl`) it passed in 67 to 81 s each time.
   The alone run stands in, as a `tool:` row for A0 and for A1.
 - the east channel's mouth: 31% filled against the floorplan check's 30%
-  (runs s14 and s18; 77 mouth buffers, 9 antenna diodes, 3 clock
+  (runs s14 to s19h; 77 mouth buffers, 9 antenna diodes, 3 clock
   buffers). Holding every mouth empty in each legalization (run s17) moved
   those cells deeper into channel D: 75 detailed route markers there
-  against 3, and 788 hold buffers at the global route against 209; that
-  change was taken out.
+  against 3, and 788 hold buffers at the global route against 209.
+  Spreading the mouth buffers along the column's edge (run s21) kept
+  every mouth at 18%, but the global route stage's incremental route
+  broke down (GRT-0228) and the stage ended with hold -0.267 ns and 7
+  overflow markers. Both changes were taken out.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
