@@ -418,3 +418,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - s19_s20_clean_run_hold_finder.rst
+   * - s19
+     - 6024fdb, fresh clone, ``make signoff THREADS=8``
+     - synthesis to GDS (2 h 43 min), A0 and A1 sign-off, own checks
+     - +0.099 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast; A1 the same)
+     - 1 marker after the first route (as run s13)
+     - 0 markers; A0 and A1 SIGNOFF PASS
+     - 1.0917e+06 (sign-off record); 54.7% utilization
+     - s19_s20_clean_run_hold_finder.rst

@@ -40,6 +40,15 @@ failed in run s18's whole run at ``-j 4``. Setup +0.0986 ns slow, hold
 views, four-state and scan shift (983 cycles) pass; the floorplan check
 fails on the east mouth, 31%.
 
+A1: the ECO took 1 spare for change 1 and 25 for change 2 (66 nets), the
+layer comparison found 0 differences and its planted fault 3; A1 sign-off
+gave **SIGNOFF PASS**, 30 checks, the rtl comparison included (634 s),
+DRC 3,785 s, with the same timing as A0. ``make signoff`` took 3 h 59 min
+in all and ended ``signoff: 10 passed, 1 failed`` (the floorplan check).
+The sign-off record of run s19 was not committed: ``runs/signoff.csv``
+holds run s19h's, the current flow's, whose figures differ only in hold
+(+0.063 ns).
+
 The hold stage
 --------------
 

@@ -26,7 +26,10 @@ gave A0 **SIGNOFF PASS** (29 checks, the rtl comparison included, DRC
 3,933 s): setup +0.099 ns slow and hold +0.028 ns fast in every mode and
 corner, every slew, capacitance and fanout limit, routing, LVS, DRC,
 antennas, IR drop, equivalence, clocks, gate-level simulation and
-mutants. The A1 stepping of run s19 is described in the run record.
+mutants. Its A1 stepping (26 spares, 66 nets, no layer differences, the
+planted fault found) gave A1 **SIGNOFF PASS** as well (30 checks, DRC
+3,785 s). The whole command took 3 h 59 min and ended 10 passed, 1 failed:
+the own floorplan check below.
 
 The current flow (`18_hold` now finds its hold pins from per-corner timing
 in sessions of their own) ran as run s19h on run s18's stages up to
