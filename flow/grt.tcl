@@ -112,9 +112,7 @@ if {$repair} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -cap_margin 20 {*}$max_wire
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    # Trial s22: no buffer removal inside the incremental route. Runs s17 and s21 stopped with GRT-0228
-    # (an edge usage of 65535, a count run below zero) while this repair took buffers out and put them back.
-    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.0 -verbose
   }
   # The setup repair takes buffers out (6 in run s12), and left sample-buffer request registers driving
   # the mouth buffers of three channels over 3 mm of wire (4.5 ns of slew, 588 fF in sign-off), so the

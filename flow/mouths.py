@@ -43,10 +43,6 @@ dbu = block.getDbUnitsPerMicron()
 buffer_master = db.findMaster("sg13g2_buf_4")
 if buffer_master is None:
     fail("library cell sg13g2_buf_4 not loaded")
-rows = block.getRows()
-if not rows:
-    fail("no rows in the database")
-site_width = rows[0].getSite().getWidth()
 mouth_inset = 4.0                       # um from the stack edge into the middle column
 min_band = 20.0                         # narrower gaps between macros hold no cells or pins
 max_mouth_height = 120.0                # a tall band's buffers sit near its floor, by the macro's pins
@@ -127,29 +123,13 @@ def is_clock_net(net):
     return any(iterm.getMTerm().getName() in clock_pins for iterm in net.getITerms())
 
 
-# A band's mouth buffers stand in the middle column along its edge, spread evenly over the band's height
-# (the lowest max_mouth_height of a tall band) in mouth_rows columns, each a buffer's width and a site
-# further from the edge. Stacked at one point, run s18's 77 buffers of channel D were legalized into a
-# blob that filled the channel's mouth to 31%, of which the buffers were 27 points.
-mouth_rows = 3
-mouth_slots = defaultdict(int)
-mouth_counts = defaultdict(int)
-
-
 def mouth_point(band):
     side, index = band
     low, high = bands[side][index]
-    top = min(high, low + int(max_mouth_height * dbu))
-    slot = mouth_slots[band]
-    mouth_slots[band] += 1
-    count = max(1, mouth_counts[band])
-    levels = -(-count // mouth_rows)
-    y = low + (top - low) * (2 * (slot // mouth_rows) + 1) // (2 * levels)
-    step = buffer_master.getWidth() + site_width
-    depth = int(mouth_inset * dbu) + (slot % mouth_rows) * step
+    y = (low + min(high, low + int(max_mouth_height * dbu))) // 2
     if side == "west":
-        return west_edge + depth, y
-    return east_edge - depth - buffer_master.getWidth(), y
+        return west_edge + int(mouth_inset * dbu), y
+    return east_edge - int(mouth_inset * dbu) - buffer_master.getWidth(), y
 
 
 # STRAY CELLS
@@ -243,10 +223,6 @@ first = 1 + max([int(inst.getName().rsplit("_", 1)[1]) for inst in block.getInst
 # are split from west to east into groups of at most 8. A single group's buffer stands at the mouth; with
 # several, each stands at the mean position of its group, inside the band.
 max_mouth_fanout = 8
-for net, groups in plans:
-    for band, iterms in groups.items():
-        if len(iterms) <= max_mouth_fanout:
-            mouth_counts[band] += 1
 for number, (net, groups) in enumerate(plans, start=first):
     for band, iterms in sorted(groups.items()):
         side, index = band

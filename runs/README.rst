@@ -428,3 +428,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers; A0 and A1 SIGNOFF PASS
      - 1.0917e+06 (sign-off record); 54.7% utilization
      - s19_s20_clean_run_hold_finder.rst
+   * - s22 trial
+     - 6c75085 (mouths spread, setup repair without buffer removal), run s21's build folder (``12_grt`` only)
+     - global route stage
+     - -0.156 (setup repair); -0.881 (stage's last report)
+     - -39.2 (stage's last report)
+     - -0.086 (hold repair); -0.192 (stage's last report)
+     - 2 markers after the first route, 10 at the stage's end
+     - 
+     - 
+     - s19_s20_clean_run_hold_finder.rst

@@ -247,3 +247,51 @@ route reaches an edge usage of 65535 was not traced. The spread was taken
 out again, so the flow is again the one that ran s19h; the east mouth
 stays a listed miss, and this trial is the next step to take up, with the
 incremental route's breakdown first.
+
+Run s22 trial: the mouth spread with no buffer removal in the setup repair
+--------------------------------------------------------------------------
+
+6c75085 on a copy of run s21's build folder (``12_grt`` only, 6 threads):
+the mouth spread again, and the global route stage's setup repair with
+``-skip_buffer_removal``, since in runs s17 and s21 the incremental route
+stopped with GRT-0228 (an edge usage of 65535, a count run below zero, at
+router cells (137, 155) and (124, 159), in the middle column beside SB4)
+while the repair's removed-buffer count went up and down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run s22
+     - run s21
+     - run s13
+   * - setup repair at the global route
+     - -1.828 to -0.156 ns (10 endpoints), its incremental route completed
+     - stopped at -0.477 ns (GRT-0228)
+     - -2.234 to -0.147 ns (3 endpoints)
+   * - hold repair at the global route
+     - 311 endpoints, 6 buffers, ended at -0.086 ns
+     - 194 endpoints, 107 buffers, -0.071 ns
+     - 228 endpoints, 209 buffers, +0.050 ns
+   * - the stage's last timing (both corners in one session)
+     - setup -0.881 ns (TNS -39.2), hold -0.192 ns (TNS -0.745)
+     - setup -1.074, hold -0.267 ns
+     - setup -1.444, hold -0.002 ns
+   * - overflow markers at the stage's end
+     - 10 (5 at the die's west edge, y 597.6 to 698.4 um; 5 in eq bank
+       1's and SB2's pin row at y 691.2 to 698.4 um, one of them at the
+       east mouth)
+     - 7
+     - 1
+   * - fullest mouth (floorplan check on ``12_grt.odb``)
+     - 18% (passes)
+     - 18%
+     - 31%
+
+Without buffer removal the setup repair's incremental route held, and
+setup came out as run s13's. The hold repair then put in only 6 buffers
+for 311 endpoints, and the overflow rose to 10 markers; neither cause was
+traced, and the detailed route was not run. The trial was taken out
+again, so the flow is the one that ran s19h. It is where the east mouth
+is to be taken up next: the hold repair's few buffers and the overflow in
+the pin row of eq bank 1 and SB2 first.
