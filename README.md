@@ -130,7 +130,10 @@ Open, each with its figure in `signoff/pending`:
   Spreading the mouth buffers along the column's edge (run s21) kept
   every mouth at 18%, but the global route stage's incremental route
   broke down (GRT-0228) and the stage ended with hold -0.267 ns and 7
-  overflow markers. Both changes were taken out.
+  overflow markers; with the setup repair's buffer removal off as well
+  (run s22) the incremental route held and setup came out as before, but
+  the hold repair put in 6 buffers for 311 endpoints and 10 overflow
+  markers were left. These changes were taken out.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
