@@ -40,9 +40,16 @@ dbu = block.getDbUnitsPerMicron()
 # such net gets one buffer at the mouth of every channel that it enters, other than its driver's: the
 # driver's net then runs out through its own mouth and along the column, and each channel's sinks hang on
 # their own mouth buffer.
-buffer_master = db.findMaster("sg13g2_buf_4")
+# The pass after the clock tree puts sg13g2_buf_2 (9.1 um2) at the mouths, the first pass sg13g2_buf_4
+# (14.5 um2); repair sizes either up where its branch needs more. With buf_4 in both, the east mouth of band
+# 1 held 77 of them, 27% of its area, and ended 31% filled against the floorplan's 30% (run s19h), while on
+# that run's extraction no mouth buffer had under 0.77 ns of setup slack or over 0.47 ns of slew at the
+# slow corner, and repair had resized none.
+later_pass = any(inst.getName().startswith("mouth_") for inst in block.getInsts())
+buffer_name = "sg13g2_buf_2" if later_pass else "sg13g2_buf_4"
+buffer_master = db.findMaster(buffer_name)
 if buffer_master is None:
-    fail("library cell sg13g2_buf_4 not loaded")
+    fail(f"library cell {buffer_name} not loaded")
 mouth_inset = 4.0                       # um from the stack edge into the middle column
 min_band = 20.0                         # narrower gaps between macros hold no cells or pins
 max_mouth_height = 120.0                # a tall band's buffers sit near its floor, by the macro's pins
