@@ -438,3 +438,23 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - s19_s20_clean_run_hold_finder.rst
+   * - s23
+     - 93297bb (flow files as f359166), run s19h's build folder, signoff 1.6d
+     - ``make signoff THREADS=4``: A0 and A1 sign-off, rtl alone, own checks (68 min)
+     - +0.099 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast; A1 the same)
+     - 
+     - 0 markers; sign-off routing, LVS and DRC pass
+     - 1.0917e+06 (sign-off record); 54.7% utilization
+     - s23_s25_tool_retry_mouth_buffers.rst
+   * - s25 trial
+     - 60bc4c3 (mouth buffers sg13g2_buf_2 in both passes), run s19h's build folder from ``8_mouths``
+     - global route stage, stopped
+     - -0.698 (setup repair, when its incremental route stopped)
+     - 
+     - -0.005 (clock tree stage)
+     - overflow iterations after the first route
+     - 
+     - 
+     - s23_s25_tool_retry_mouth_buffers.rst
