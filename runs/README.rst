@@ -454,7 +454,7 @@ own reports at the slow corner unless the column says otherwise. A record
      - -0.698 (setup repair, when its incremental route stopped)
      - 
      - -0.005 (clock tree stage)
-     - overflow iterations after the first route
+     - congested after the first route (GRT-0115)
      - 
      - 
      - s23_s25_tool_retry_mouth_buffers.rst
