@@ -193,6 +193,16 @@ The bands are the gaps between the macros that reach the column, as wide as
 the macros on either side. The regions beside the IR pairs belong to no
 band, since they are open to their surroundings. On the placement of run m1
 this gave 354 buffers on 171 nets.
+The first pass puts ``sg13g2_buf_4`` at the mouths and the pass after the
+clock tree ``sg13g2_buf_2`` (9.1 um2 against 14.5). With ``sg13g2_buf_4``
+in both, the east mouth of band 1 held 77 of them, 27% of its area, and
+ended 31% filled (run s19h), while no mouth buffer had under 0.77 ns of
+setup slack or over 0.47 ns of slew at the slow corner, and repair resized
+none. With the smaller buffer in the second pass the fullest mouth was 27%
+after the global route stage (run s24), whose first route also ended with
+no overflow (run s19: 1 marker). Trial s25, with the smaller buffer in
+both passes, ended its first route congested, and its setup repair's
+incremental route stopped (GRT-0228).
 
 Repair buffers on long wires also land in the channels, because repair
 places them on Steiner trees across a stack and legalization finds the
