@@ -103,7 +103,8 @@ close $channel
 puts "hold pins: [dict size $found] found below $hold_margin ns at the fast corner, [llength $pins] to get a delay cell"
 if {[llength $pins] == 0} {
   write_db $::env(OUTPUT)
-  return
+  # A return outside a procedure is an error in the script openroad runs (run s24).
+  exit 0
 }
 
 set_global_routing_layer_adjustment Metal2 0.65

@@ -47,7 +47,8 @@ puts "shorts: $before markers after the post-ECO shorts stage, [llength $names] 
 if {[llength $names] == 0} {
   file copy -force $input_reports/drt_drc.rpt $reports/drt_drc.rpt
   write_db $::env(OUTPUT)
-  return
+  # A return outside a procedure is an error in the script openroad runs (run s24).
+  exit 0
 }
 
 set_global_routing_layer_adjustment Metal2 0.65
