@@ -448,6 +448,16 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers; sign-off routing, LVS and DRC pass
      - 1.0917e+06 (sign-off record); 54.7% utilization
      - s23_s25_tool_retry_mouth_buffers.rst
+   * - s24
+     - 54afb0e (mouth buffers sg13g2_buf_2 after the clock tree) and 151ecda (17_shorts with nothing to do), a copy of run s19h's build folder from ``8_mouths``
+     - ``make signoff THREADS=6``: A0 and A1 sign-off, rtl alone, own checks; 11 passed, 0 failed
+     - +0.164 (sign-off; A1 +0.132)
+     - 0
+     - +0.057 (sign-off, fast; A1 the same)
+     - none after the first route or at the global route stage's end
+     - 0 markers; A0 and A1 SIGNOFF PASS
+     - 1.08963e+06 (sign-off record); 54.6% utilization
+     - s23_s25_tool_retry_mouth_buffers.rst
    * - s25 trial
      - 60bc4c3 (mouth buffers sg13g2_buf_2 in both passes), run s19h's build folder from ``8_mouths``
      - global route stage, stopped

@@ -119,3 +119,35 @@ drives 0.99 pF against a 0.60 pF limit, among slew and capacitance misses
 of the size that run s19 also had there (4.69 ns of slew at worst). The
 first detailed route ended with 2 violations after 20 iterations (run
 s19: 17).
+
+Run s24 to the end
+------------------
+
+After the first detailed route (3 markers once its antenna round had run),
+``13_shorts`` rerouted the three nets in shorts to 1 marker, the route
+ECO's driver pass left 1 and its timing pass 0 (stage report +0.010 ns
+setup, +0.051 ns hold), and the post-ECO shorts stage found none. The
+next stage, ``17_shorts``, then wrote its database and stopped: its
+script left through ``return`` outside a procedure, an error in the
+script that openroad runs, in the first run that had no short for it.
+Both such exits (there and in ``18_hold``) are now ``exit 0`` (151ecda),
+and ``make signoff`` went on from ``17_shorts``. ``18_hold`` found no
+endpoint under 0 ns at the fast corner and delayed the one pin of the
+hand list.
+
+``make signoff THREADS=6 ALLOW_OVERFLOW=1 RECORD=1`` ended
+``signoff: 11 passed, 0 failed`` (sign-off groups 07:45 to 08:51):
+
+- A0: **SIGNOFF PASS**, 29 checks, the rtl comparison included (864 s in
+  the whole run; the command noted that nothing fails under its row), DRC
+  3,549 s. Setup +0.164 ns, hold +0.057 ns (sign-off record).
+- A1: 1 spare for change 1 and 25 for change 2, 66 nets, no layer
+  differences, the planted fault found (3 differences); **SIGNOFF PASS**,
+  30 checks, rtl 876 s, DRC 3,381 s; setup +0.132 ns, hold +0.057 ns.
+- Own checks: the floorplan check passes (utilization 54.6%, mouths at
+  most 28% filled, spares 2.35% and within 112 um), four-state and views
+  pass, and every chain shifts (983 cycles at 40 ns).
+- Sign-off record: cell area 1,089,630 um2, 57.9 mW, wire 4.84 m
+  (``runs/signoff.csv``).
+
+The layout picture is ``s24_routed.png``.
