@@ -230,7 +230,8 @@ stage ended at
 route left 75 markers (run s13: 3), 50 of them Metal4 shorts at x 1,500 to
 1,600 um and y 600 to 700 um, inside channel D behind its mouth, where the
 legalizer had put what the mouth no longer took. The timing cause was not
-traced. The change was taken out again and the mouth stays a listed miss.
+traced. The change was taken out again. The smaller buffers of the pass
+after the clock tree (above) closed the mouth: 28% at the end of run s24.
 
 Pins
 ----
