@@ -468,3 +468,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - s23_s25_tool_retry_mouth_buffers.rst
+   * - s26
+     - fresh clone of 4da7a43, brought to 151ecda before ``17_shorts`` (the later commits touch no stage input before it); ``make gds THREADS=4``, then ``make signoff THREADS=6 RECORD=1``
+     - synthesis to GDS (2 h 15 min), A0 and A1 sign-off, rtl alone, own checks; 11 passed, 0 failed
+     - +0.164 (sign-off; A1 +0.132)
+     - 0
+     - +0.057 (sign-off, fast; A1 the same)
+     - none (``ALLOW_OVERFLOW`` left at 0)
+     - 0 markers; A0 and A1 SIGNOFF PASS
+     - 1.08963e+06 (sign-off record, equal to run s24's)
+     - s23_s25_tool_retry_mouth_buffers.rst

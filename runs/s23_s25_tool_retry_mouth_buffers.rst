@@ -151,3 +151,22 @@ hand list.
   (``runs/signoff.csv``).
 
 The layout picture is ``s24_routed.png``.
+
+Run s26: the current flow from a fresh clone
+--------------------------------------------
+
+A fresh clone of 4da7a43 ran ``make gds THREADS=4`` with ``ALLOW_OVERFLOW``
+left at 0; before it reached ``17_shorts`` the clone was brought to
+151ecda, whose changes touch no input of the stages before it. Synthesis
+to GDS took 2 h 15 min (07:08 to 09:23). Every stage database from
+``1_synth.v`` to ``final.odb``, and ``final.def``, has the same md5 sum as
+run s24's. The two GDS files have the same size and differ in 1,722
+bytes, all in the date fields of the library header and the 286 cell
+headers (BGNLIB and BGNSTR records, read by a short script, not kept).
+
+``make signoff THREADS=6 RECORD=1`` (after a fast-forward to 9f3d3ba,
+records and notes only) ended ``signoff: 11 passed, 0 failed`` in 78
+minutes: A0 **SIGNOFF PASS**, 29 checks (rtl 848 s in the whole run, DRC
+3,945 s), A1 **SIGNOFF PASS**, 30 checks (rtl 960 s, DRC 3,972 s), the ECO
+with 1 and 25 spares on 66 nets, and every own check passing. Its
+sign-off record is equal to run s24's, byte for byte.
