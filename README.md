@@ -25,9 +25,10 @@ check (mouths at most 28% filled), four-state, views and the shift
 through every chain. RTL is frozen (commit b1023ce) and the outline is
 fixed from the routed cell area of run d2.
 
-Run s24 built its stages from run s19h's copy at `8_mouths`, whose
-databases to `10_cts` have the same md5 sums as those of run s19, a fresh
-clone. Still listed in `signoff/pending`: the cell count (1.8 times the
+From a fresh clone, `make gds THREADS=4` and then `make signoff
+THREADS=6 RECORD=1` (run s26, `ALLOW_OVERFLOW` left at 0) built every stage
+database equal (md5) to run s24's in 2 h 15 min and signed off the same
+way in 78 minutes, with the same sign-off record. Still listed in `signoff/pending`: the cell count (1.8 times the
 plan's estimate) and the sign-off command's rtl comparison, which failed
 in the whole run and passed alone on run s19h's database again with
 signoff 1.6d (run s23), as `tool:` rows.
@@ -152,7 +153,8 @@ alone (`make a1-signoff-rtl`)). `LANES`, `THREADS`,
 `HOLD_MARGIN` and `HOLD_SETUP_FLOOR` (0 and 0.5 ns: `18_hold` delays fast-corner endpoints below the
 first whose slow-corner setup slack is above the second)
 and `RECORD` (1 has the sign-off command write its main figures to
-`runs/signoff.csv`, which is then committed) are make variables. While the global route leaves any overflow, `make signoff
+`runs/signoff.csv`, which is then committed) are make variables. The current flow's global route leaves no overflow (runs s24, s26), so
+`make signoff` needs no `ALLOW_OVERFLOW`; with overflow left, `make signoff
 ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
 
 ## Layout of the repository
