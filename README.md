@@ -111,7 +111,7 @@ Open, each with its figure in `signoff/pending`:
 - the sign-off command's rtl comparison is not steady: in the whole run it
   failed on runs s12, s13, s18, s19h and s23 (`ahb_hrdata[22]`, `[27]`,
   `[30]` and 1,076 registers, after 2,600 to 3,500 s) and passed on runs
-  s19 (686 s) and s24 (864 s); run s23 was run s19h's database again, with
+  s19 (686 s), s24 (864 s) and s26 (848 s); run s23 was run s19h's database again, with
   signoff 1.6d. Each failing whole run still on disk holds a second,
   optimised reading of the RTL and reports 111 RTL registers without a
   partner; the passing ones hold only the first reading. Alone on the
