@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                       # twice the planned 32,000 cells
+cells = 64000                       # twice the first estimate of 32,000 cells
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -74,3 +74,8 @@ max = 75000
 [[goal]]
 figure = "bench_max_eq_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 1.4:1 at 56% utilization of the routed cell area, spares included
+[[goal]]
+figure = "die_area_um2"
+max = 3626600
