@@ -388,16 +388,16 @@ destroyed), a detailed route and an antenna round:
   detailed route with no wire destroyed (``flow/hold_pins.tcl``). Each
   corner and mode is timed in an openroad session of its own
   (``flow/hold_find.tcl``) on an extraction written by ``views.tcl``, and
-  ``reports/hold_pins.rpt`` lists each pin found with its figures. With
-  both corners in one session the flow put run s16's last hold miss at
-  -0.112 ns where sign-off read -0.004 ns; in sessions of their own it
+  ``reports/hold_pins.rpt`` lists each pin found with its figures. The
+  final stage's own report put run s16's last hold miss at -0.112 ns
+  where sign-off read -0.004 ns; on the corner's own extraction the flow
   read -0.053 ns there (setup +1.299 ns, as sign-off) and -0.013 ns on
   run s18, which sign-off passed at +0.028 ns. The fast reading is so
-  about 0.045 ns below sign-off's (the flow's 5% derates are one known
-  difference), and a margin of 0 leaves sign-off that much. The session
-  fails when more than 5,000 drivers lack parasitics (run s16's routed
-  database leaves 1,535: unread SRAM outputs and ports, spare cells); an
-  extraction holding one net made it fail with 70,316.
+  about 0.045 ns below sign-off's (the Liberty revision, see Global route
+  timing against sign-off), and a margin of 0 leaves sign-off that much.
+  The session fails when more than 5,000 drivers lack parasitics (run
+  s16's routed database leaves 1,535: unread SRAM outputs and ports, spare
+  cells); an extraction holding one net made it fail with 70,316.
 
 On run s14's ECO result ``16_shorts`` took 2 markers to 1: ``net11805``
 (the net of hold buffer ``hold11814``) with ``u_tail_canceller.result[36]``,
@@ -422,6 +422,260 @@ Buffers and nets take different prefixes (``eco_drive_buf*``,
 ``eco_drive_net*``): with one prefix for both, sign-off's reading of the
 exported netlist stopped on ``eco_drive13370`` ("failed to detect width")
 and every netlist check with it (run s14's first try).
+
+Global route timing against sign-off
+------------------------------------
+
+The global route stage's last report read -2.442 ns of setup slack on run
+s24, where sign-off read +0.164 ns on the finished database of the same run.
+Run s26 built the same databases (every stage md5-equal), and we timed them
+again both ways in scratch sessions, kept outside the repository:
+
+- the flow's way: global-route parasitics with ``flow/layer_rc.tcl``, or an
+  extraction, both corners in one session, the Liberty files of
+  ``flow/corners.tcl``;
+- sign-off's way: its timing script by hand, on an extraction made as
+  sign-off makes it (the kit's rules, 20 ohm per cut, capacitance scaled by
+  1.12 at slow and 0.88 at fast), one corner per session, with sign-off's own
+  Liberty files.
+
+Both ways were checked against the runs. The flow's way read the stage's
+-2.442 ns on ``12_grt.odb``, and sign-off's way read +0.164 ns (setup) and
++0.114 ns (hold at slow) on ``final.odb``, as sign-off did. ``13_shorts.odb``
+holds the global route stage's netlist, its stored guides and the first
+detailed route, so it carries both kinds of parasitics on one database.
+
+.. list-table:: Setup at the slow corner in func (probes on run s26's databases unless named)
+   :header-rows: 1
+
+   * - reading
+     - database
+     - parasitics
+     - Liberty
+     - corners per session
+     - worst slack (ns)
+     - worst path
+   * - global route stage's last report (run s24)
+     - ``12_grt``
+     - global route
+     - kit
+     - 2
+     - -2.442
+     - ``u_ingest.free_now_reg`` to ``sb_wdata[12]_reg`` through ``_094108_``
+   * - probe
+     - ``12_grt``
+     - global route
+     - kit
+     - 1
+     - -2.442
+     - the same
+   * - probe
+     - ``13_shorts``
+     - global route
+     - kit
+     - 2
+     - -2.444
+     - the same
+   * - probe
+     - ``13_shorts``
+     - extraction
+     - kit
+     - 2, or 1
+     - -0.390
+     - ``u_ingest.locked_reg`` to ``u_tail_canceller.sb_req_reg``
+   * - probe, sign-off's script
+     - ``13_shorts``
+     - extraction
+     - sign-off's
+     - 1
+     - -0.213
+     - ``u_corr_bank.fetch_rd[0]_reg`` to ``root_x_i[6]_reg``
+   * - final stage's own report (run s26)
+     - ``final``
+     - one unscaled extraction for both corners
+     - kit
+     - 2
+     - +0.351
+     - ``u_ingest.locked_reg`` to ``u_tail_canceller.sb_wdata[23]_reg``
+   * - probe
+     - ``final``
+     - sign-off's extraction
+     - kit
+     - 2
+     - +0.027
+     - ``u_corr_bank.fetch_rd[1]_reg`` to ``root_x_i[5]_reg``
+   * - sign-off (run s26, equal to run s24)
+     - ``final``
+     - extraction per corner
+     - sign-off's
+     - 1
+     - +0.164
+     - ``u_corr_bank.fetch_rd[1]_reg`` to ``root_x_i[5]_reg``
+
+Three causes make up the 2.606 ns between -2.442 and +0.164. Two corners
+in one session is not among them: with the slow corner alone, every probe
+read the same figures to the picosecond, on global-route parasitics and on
+an extraction alike.
+
+- Parasitics, 2.054 ns (-2.444 to -0.390 on ``13_shorts.odb``). The
+  stage's worst paths all pass ``_044268_``, the net of ``_094108_`` (an
+  ``sg13g2_inv_2``), whose far load ``_094110_`` sits at the die's west
+  edge, 1.7 mm from the driver. On the global route the net carries
+  0.99 pF against a limit of 0.60 pF, and the nand2 behind it sees 3.9 ns
+  of slew. On the global route 184 endpoints missed setup (TNS -129.7 ns;
+  the stage reported -129.8 ns), 128 of them through one of the 24 nets
+  that ``14_eco`` buffers, and all 53 below -1 ns through ``_044268_``. On
+  the extraction of the same database 51 missed (TNS -10.1 ns), 48 of them
+  through those nets.
+- The Liberty revision, 0.177 ns (-0.390 to -0.213, and 0.137 ns on
+  ``final.odb``). The flow reads the kit's ``libs.ref`` cell views
+  (revision 0.1.4), sign-off the copy that the OpenROAD flow installation
+  carries (revision 0.1.3). The delay tables of the cells that we compared
+  (``sg13g2_buf_1``, ``inv_2``, ``nand2_1``, ``a22oi_1``, ``buf_16``) are
+  equal, but 0.1.4 gives each input pin a capacitance range
+  (``sg13g2_buf_1`` A on a rise: 1.96 to 2.29 fF, against 2.15 fF), and the
+  flow's readings came out lower for setup and for hold. Stage by stage the
+  loads were about 2% higher, and the launch and capture clocks moved apart
+  by 0.08 ns on the path to ``root_x_i[5]``.
+- The route ECO, 0.377 ns (-0.213 to +0.164, both in sign-off's terms).
+  ``14_eco`` gave ``_094108_`` an ``sg13g2_buf_8`` (``eco_drive_buf13345``)
+  and 23 other drivers the same, and ``15_eco`` sized 5 cells up and added
+  31 hold buffers.
+
+The path that the stage reports, read three ways:
+
+.. code-block:: text
+
+   global route, 13_shorts.odb (probe; the stage's report on 12_grt reads the same)
+        7    0.190    0.163    0.236    6.943 ^ _094107_/X (sg13g2_buf_8)
+        6    0.989    2.371    1.165    8.154 v _094108_/Y (sg13g2_inv_2)
+                      3.894    1.705    9.859 v _094110_/A (sg13g2_nand2_1)
+        8    0.043    1.047    1.349   11.208 ^ _094110_/Y (sg13g2_nand2_1)
+                                       -2.444   slack (VIOLATED)
+   extraction, flow's session, 13_shorts.odb (probe)
+        6    0.656    1.581    0.799    7.220 v _094108_/Y (sg13g2_inv_2)
+                      2.525    1.085    8.306 v _094110_/A (sg13g2_nand2_1)
+        8    0.040    0.759    1.009    9.315 ^ _094110_/Y (sg13g2_nand2_1)
+                                       -0.245   slack (VIOLATED)
+   sign-off's script, final.odb (probe)
+        1    0.011    0.061    0.095    6.442 v _094108_/Y (sg13g2_inv_2)
+        6    0.275    0.168    0.205    6.648 v eco_drive_buf13345/X (sg13g2_buf_8)
+                      0.316    0.141    6.788 v _094110_/A (sg13g2_nand2_1)
+        8    0.038    0.285    0.374    7.162 ^ _094110_/Y (sg13g2_nand2_1)
+                                        2.108   slack (MET)
+
+The same path also loses 0.35 ns at ``wire9857`` (``sg13g2_buf_8``), which
+drives 0.42 pF on the global route and 0.25 pF extracted.
+
+The net's long route comes from the stage's own antenna repair. A scratch
+run of ``flow/grt.tcl`` on run s26's ``11_mouths.odb`` (2 threads, with
+reports added after each step) ended at the stage's -2.442 ns and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in the stage
+     - worst setup (ns)
+     - ``_044268_``, global route
+     - ``sb_wdata[12]_reg/D`` (ns)
+   * - first route, before any repair
+     - -2.431
+     - 2,016 um, 0.410 pF
+     - +0.327
+   * - after the setup round
+     - -0.235
+     - 2,016 um, 0.410 pF
+     - +0.196
+   * - after the hold round
+     - -0.235
+     - 2,002 um, 0.409 pF
+     - +0.200
+   * - after the antenna repair (last report)
+     - -2.442
+     - 5,400 um, 0.990 pF
+     - -2.442
+
+The antenna repair put ``ANTENNA_29`` beside ``_094110_`` and routed the
+net again, on a detour of 2.7 times its length, after the last electrical
+repair had run. The detailed route followed it (4,379 um, 0.656 pF
+extracted, still over the limit), and ``14_eco`` buffered it.
+
+Hold
+~~~~
+
+Hold at the fast corner follows the same causes, with the clock tree in
+place of a data net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - database
+     - worst hold, fast (ns)
+   * - global route stage's last report (run s24), and probe with fast alone
+     - ``12_grt``
+     - -0.160 (``u_sb4.dout[24]_reg`` to ``req_wdata[41]_reg/SCD``)
+   * - probe, extraction, flow's session
+     - ``13_shorts``
+     - -0.032 (eq bank 1 ``A_DIN[9]``), ``req_wdata[41]`` +0.001
+   * - probe, sign-off's script
+     - ``13_shorts``
+     - +0.008 (eq bank 1 ``A_DIN[9]``), ``req_wdata[41]`` +0.054
+   * - final stage's own report (run s26)
+     - ``final``
+     - +0.005 (``req_wdata[47]_reg/SCD``)
+   * - probe, scaled extraction, kit Liberty, both corners or fast alone
+     - ``final``
+     - +0.049
+   * - sign-off (run s26)
+     - ``final``
+     - +0.066 in func, +0.057 in shift
+
+On the global route the capture clock of ``req_wdata[41]_reg`` arrives at
+2.484 ns against 2.270 ns extracted, because the long nets of the
+``u_sample_buffer.req_clk`` branch read heavier (0.47 and 0.49 pF against
+0.42 and 0.40 pF on the outputs of ``clkbuf_1_0_1_u_sample_buffer.req_clk``
+and ``clkbuf_4_6_0_u_sample_buffer.req_clk``), while the launch clock
+moves by 0.05 ns. The Liberty revision costs the flow 0.05
+ns on that endpoint and 0.017 ns on the final database's worst.
+
+The final stage's own report reads its nominal extraction at both corners
+(no 1.12 or 0.88), which gives the fast corner 14% more capacitance than
+sign-off and the slow corner 11% less: +0.005 ns of hold and +0.351 ns of
+setup, against +0.049 and +0.027 with the corner scales. Run s16's -0.112
+ns, which the 18_hold notes put down to both corners in one session, was
+that report. With the corner's own extraction the flow read -0.053 ns, and
+sign-off -0.004 ns. We estimate that the unscaled extraction made about
+0.06 ns and the Liberty revision about 0.05 ns of that 0.108 ns. Run s16's
+database is not kept, so this split is an estimate from the two readings
+above and run s26's figures.
+
+Decisions at the global route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stage's last figure is read after the antenna repair. The repairs
+  took their decisions on -0.235 ns (setup) and +0.051 ns (hold), and a
+  net that the antenna repair reroutes is not repaired again in the stage. The
+  -2.442 ns is a true warning of such a net, whose detour the detailed
+  route keeps, but its size is the global route's: 0.99 pF where the
+  extraction gives 0.66 pF.
+- The endpoints that pass a net over the capacitance limit should be read
+  apart. Without them, the global route read -0.465 ns (the ``u_equalizer``
+  clock gate's enable) and the extraction -0.318 ns (probes on run s26's
+  ``13_shorts.odb``).
+- Every flow reading from the clock tree on reads the kit's Liberty
+  revision, so it lies 0.14 to 0.18 ns of setup and up to 0.05 ns of hold
+  below sign-off's. The flow's margins (setup 0, hold 0.05 ns) carry that
+  much more in practice.
+- Two corners in one session cost nothing in these probes. The final
+  stage's report is not a sign-off estimate, because of its unscaled
+  extraction.
+
+Not probed: the shift mode, the typical corner, and why the antenna
+repair's reroute takes the detour. The net lengths in the table are the
+global router's own report inside the scratch run. Read back from the
+guides stored in a database, it reported some nets longer (``net9848``:
+3,578 against 2,095 um), so those figures are not used.
 
 Checks
 ------

@@ -33,8 +33,20 @@ set spef [file rootname $::env(OUTPUT)].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# The extraction is nominal. Each corner reads a copy with sign-off's capacitance scale in its C_UNIT: read
+# unscaled at both, run s16's last hold miss read -0.112 ns where sign-off read -0.004.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "final: no C_UNIT line in $spef"
+  }
+  set channel [open [file rootname $spef]_$corner.spef w]
+  puts -nonewline $channel $text
+  close $channel
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
 
 # REPORTS
 report_corners $summary

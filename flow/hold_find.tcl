@@ -1,7 +1,7 @@
 # ONE CORNER, ONE MODE
 # Reads the routed database at one corner (CORNER) in one mode (MODE) with that corner's extraction
-# (SPEF, written by views.tcl), in a session of its own: with both corners loaded, the flow read run s16's
-# last hold miss at -0.112 ns where sign-off read -0.004.
+# (SPEF, written by views.tcl), in a session of its own. The final stage's report, which read one unscaled
+# extraction at both corners, put run s16's last hold miss at -0.112 ns where sign-off read -0.004.
 # SIDE=min writes every endpoint whose hold slack is below MARGIN (ns); SIDE=max writes the setup slack
 # of each pin listed in PINS. OUTPUT gets one line a pin: name, slack in ns.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -11,10 +11,11 @@ read_sdc $::env(SDC_FUNC)
 # flow/hold_pins.txt, with the run that showed them, and those that the fast corner's own timing finds
 # below HOLD_MARGIN in func or shift, as long as their setup slack at the slow corner stays above
 # HOLD_SETUP_FLOOR in both modes. Each corner and mode is timed in a session of its own
-# (flow/hold_find.tcl, on extractions written by views.tcl): with both corners in one session the flow
-# read run s16's last hold miss at -0.112 ns where sign-off read -0.004. In sessions of their own the
-# flow's fast corner read it at -0.053 ns, and run s18's worst at -0.013 where sign-off read +0.028, so
-# this reading is about 0.045 ns below sign-off's and a margin of 0 leaves sign-off that much.
+# (flow/hold_find.tcl, on extractions written by views.tcl and scaled per corner). The final stage's
+# report, which read one unscaled extraction at both corners, put run s16's last hold miss at -0.112 ns
+# where sign-off read -0.004. On the fast corner's own extraction the flow read it at -0.053 ns, and run
+# s18's worst at -0.013 where sign-off read +0.028, so this reading is about 0.045 ns below sign-off's
+# (the kit's Liberty revision, which sign-off does not read) and a margin of 0 leaves sign-off that much.
 # Only the new cells are legalized; the other cells are LOCKED. No wire is destroyed: the incremental
 # global route gives the changed nets guides, and the detailed route connects the new pins to the old
 # wires. In a scratch session on run s16's 17_shorts.odb (3 threads) one such cell left 0 markers after 5
