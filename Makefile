@@ -170,22 +170,33 @@ include flow/views.mk
 early: $(B)/5_gplace.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# The whole sign-off: the command on A0, the own checks on the final database, and the A1 stepping.
-# The GDS is built first, alone; the three groups then run side by side, each step of a group after
-# the one before it, since A0's and A1's DRC take over an hour each. Every step runs, each step's
-# output goes to build/signoff/steps/STEP.log, and the target fails when the build or any step failed.
+# The whole sign-off: the command on A0, the own checks with the hand-off, the A1 stepping and the
+# change-2 stepping. The GDS and both steppings' ECOs are built first, alone, at THREADS. The four groups
+# then run side by side, each step of a group after the one before it, since every configuration's DRC
+# takes about an hour. Every step runs, each step's output goes to build/signoff/steps/STEP.log, and the
+# target fails when the build or any step failed.
 SIGNOFF_A0_STEPS  = signoff-a0 signoff-rtl
-SIGNOFF_OWN_STEPS = views four-state signoff-scan signoff-floorplan
+SIGNOFF_OWN_STEPS = views four-state signoff-scan signoff-floorplan spare-scoap handoff handoff-read-fault \
+                    handoff-mask-fault
 SIGNOFF_A1_STEPS  = a1-eco a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
+SIGNOFF_C2_STEPS  = c2-eco c2-xor c2-xor-fault c2-signoff c2-signoff-rtl
+SIGNOFF_GROUPS    = "$(SIGNOFF_A0_STEPS)" "$(SIGNOFF_OWN_STEPS)" "$(SIGNOFF_A1_STEPS)" "$(SIGNOFF_C2_STEPS)"
 SIGNOFF_LOGS      = build/signoff/steps
 
+# THREAD BUDGET
+# Each group gets a quarter of the machine's cores, so that the groups side by side never ask for more
+# than it has. Runs s12 to s23 gave three groups six threads each on 15 cores, and the rtl comparison,
+# about a minute alone, took up to 2,671 s there and failed in five of those whole runs.
+SIGNOFF_JOBS ?= $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n > 0 ? n : 1 )))
+
 signoff:
-	@$(MAKE) --no-print-directory gds || { echo "signoff: the build to GDS failed"; exit 1; }
+	@$(MAKE) --no-print-directory gds a1-eco c2-eco || { echo "signoff: the build to GDS or a stepping's ECO failed"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	for group in "$(SIGNOFF_A0_STEPS)" "$(SIGNOFF_OWN_STEPS)" "$(SIGNOFF_A1_STEPS)"; do \
+	echo "signoff: four groups side by side, $(SIGNOFF_JOBS) threads each, on $$(nproc) cores"; \
+	for group in $(SIGNOFF_GROUPS); do \
 	  ( for step in $$group; do \
 	      echo "=== $$step started $$(date +%H:%M:%S)"; \
-	      if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	      if $(MAKE) --no-print-directory $$step THREADS=$(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	        echo passed > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step passed $$(date +%H:%M:%S)"; \
 	      else \
 	        echo FAILED > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step FAILED $$(date +%H:%M:%S)"; \
@@ -194,24 +205,31 @@ signoff:
 	done; \
 	wait; \
 	passed=0; failed=0; \
-	for step in $(SIGNOFF_A0_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_A1_STEPS); do \
+	for step in $(SIGNOFF_A0_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_A1_STEPS) $(SIGNOFF_C2_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed.
-RECORD ?= 0
-SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+# RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed. RELEASE=1 runs every
+# configuration under the release bars, where nothing may be open and the record is compared, never written.
+RECORD  ?= 0
+RELEASE ?= 0
+ifeq ($(RECORD)$(RELEASE),11)
+$(error RECORD=1 and RELEASE=1 exclude each other: a release compares the record)
+endif
+SIGNOFF_RECORD  = $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
+export SIGNOFF_JOBS
 
 signoff-a0: $(B)/final.odb $(B)/final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # The rtl check alone on the same database. In the whole run it failed on runs s12 and s13 (three
 # ahb_hrdata bits and 1,076 registers) and passed on run s14; alone it passed on all three.
 signoff-rtl: $(B)/final.odb
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only rtl --out build/signoff/$(DESIGN).rtl
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only rtl --out build/signoff/$(DESIGN).rtl
 
 signoff-scan: $(B)/final.odb
 	$(PYTHON) scripts/scan_shift.py --db $(B)/final.odb
@@ -220,6 +238,8 @@ signoff-floorplan: $(B)/final.odb
 	INPUT=$(B)/final.odb $(call openroad,flow/check_floorplan.py) < /dev/null
 
 include eco/eco.mk
+include flow/scoap.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails when any of them failed.

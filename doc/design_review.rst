@@ -194,3 +194,44 @@ changed, and the test or run that covers it. Bench runs are named by their
      - The chain is preloaded with the chips of the first taps, and the
        empty cycles between the transmitters load TX2's chips.
      - every bench run (the body words 0 to 254 use pass C's result)
+   * - DR-22
+     - Pass B of frame N, pass C for frame N+1 and frame N's stream all
+       read frame N's IR bank, whose memories are single-port, and the
+       plan ran them side by side. At 16 lanes pass B waits for pass C's
+       tap reads, and the workload reads 84,280 cycles a frame.
+     - serious
+     - Each bank grants one access a cycle by fixed priority: correlator,
+       tail canceller, fft_link. The correlator is never refused, so pass
+       C keeps its pace, and pass B loses 512 cycles in each of pass C's
+       ceil(255 / L) passes, which the schedule model adds to pass B
+       (8,192 cycles at 16 lanes, 5,632 at 24). The stream starts only
+       after pass B and pass C have ended, and the next frame's first
+       correlation waits until the stream has read body sample 254. No
+       other client asks for either bank while fft_link reads the response
+       and R', so fft_link is never refused. ``LANES`` is 24.
+     - bench ``workload`` (75,000 cycles a frame at 24 lanes in the
+       sign-off record of run s24, 84,280 at 16 lanes); the schedule
+       table in the specification. Every bench run fails when two
+       response words are more than one cycle apart while the engine is
+       ready, which a grant to fft_link withheld one cycle in four
+       showed on a scratch copy of the RTL.
+   * - DR-23
+     - Found by a testbench probe at 24 lanes, not the review: the
+       interface let the engine hold a stream for 96,270 cycles less the
+       end of pass B (about 18,040 cycles) before a sample is refused.
+       Body sample 0 keeps the release point until all 3,780 response
+       words have gone out, so a stream held from its first response
+       word to frame N+1 sample 1,103 (14,275 cycles) sets HOLD. The
+       schedule model also sent the response right after the last
+       correlation, so its FFT hold column read 16,258 at 24 lanes.
+     - serious
+     - The RTL stays as it is, since the specification sets no figure
+       for the hold. The interface gives the allowance from the first
+       response word, frame N+1 sample 1,102 less the response start
+       (14,260 cycles at 24 lanes). The schedule model sends the
+       response after pass B and pass C and counts the 3,780 words, so
+       its column reads 12,478 at 24 lanes, an estimate.
+     - bench ``fft_hold`` (frame 2 held from its first response word to
+       frame 3 sample 1,102 with no refusal and HOLD clear, frame 3 to
+       frame 4 sample 1,103 with HOLD set); bench ``workload`` (first
+       response word at 78,232 cycles); ``test_schedule.py``

@@ -365,16 +365,30 @@ A hold has two effects:
 - The release point stays at the held frame's body. With frame N's stream
   held before body sample p, ingest refuses frame N+1's sample at position
   1,340 + p (or frame N+2's sample at position p - 3,385 when p is 3,385 or
-  more). For a hold of the whole response stream (p = 0) this is frame N+1
-  position 1,340, which arrives 96,270 cycles after frame N's first header
-  sample at 7.56 Msps.
+  more). Body sample 0 is read only after the 3,780 response words, so
+  while any of the response is held the release point stays at frame N
+  position 945. Frame N+1 position 1,340 reuses that slot and arrives
+  96,270 cycles after frame N's first header sample at 7.56 Msps.
 
-The time a stream can slip past its planned start before ingest refuses a
-sample is therefore 96,270 cycles less the end of pass B. The specification
-("Frame schedule") lists it per lane count in its FFT hold column (24,122
-cycles at 32 lanes and two iterations, an estimate of the schedule model). A
-longer hold sets HOLD, and the throughput figure exceeds 75,000 cycles by
-the excess.
+A stream held from its first response word must therefore start by about
+96,270 - 3,780 = 92,490 cycles after frame N's first header sample. The
+exact bound is the arrival of frame N+1 sample 1,102 (92,492 cycles). A
+stream whose first response word is taken then leaves HOLD clear, and
+one taken at sample 1,103 (92,508 cycles) sets HOLD, although the capture
+register and skid entries still keep ``fe_ready`` high. At 24 lanes and
+two iterations the first response word is offered 78,232 cycles after the
+frame's first header sample, so the engine may hold a stream for 14,260
+cycles from its first response word, and a hold of 14,275 cycles sets
+HOLD. These figures come from the bench at 24 lanes: run ``fft_hold``
+holds two streams from their first response words until samples 1,102
+and 1,103, and run ``workload`` gives the response start. A longer hold
+refuses samples, and the throughput figure exceeds 75,000 cycles by the
+excess.
+
+The specification ("Frame schedule") estimates the allowance per lane
+count in its FFT hold column as 96,270 cycles less 3,780 less the planned
+response start. Its model ends pass B later than the RTL, so it gives
+12,478 cycles at 24 lanes.
 
 The engine's words into the block are taken with ``fft_in_ready``, a
 register. The first 3,780 words after each stream are H, the next 3,780 are

@@ -14,8 +14,9 @@ state indication (CSI).
 
 The block is one flat level in IHP SG13G2: a core clock ``clk`` at 120 MHz,
 an AHB-Lite clock ``hclk`` (port ``ahb_hclk``) at 50 MHz asynchronous to it,
-13 SRAM macros and about 32,000 cells. The base revision A0 carries spare
-cells, and the A1 stepping adds two changes in metal and via masks only.
+13 SRAM macros and about 57,000 cells at 24 correlator lanes (see "Size").
+The base revision A0 carries spare cells, and the A1 stepping adds two
+changes in metal and via masks only.
 
 Ports, registers and the outcome of requests that meet are given in the
 interface description. This document covers function, arithmetic, schedule,
@@ -312,16 +313,119 @@ N+1's first TX2 unload and its pass A overwrite R' and the next header's
 samples 0 .. 254, which frame N's body stream reads. A long hold therefore
 delays the next frame, and ingest refuses samples once the buffer is full.
 
-The cycle figures per lane count are computed by the schedule model, which
-follows the formulas above; the table is in the schedule section of the
-model's output and is repeated here.
+The cycle figures per lane count are estimates of the schedule model
+``scripts/schedule.py``, which follows the formulas above and generates the
+table below (``tests/test_schedule.py`` fails when the committed table
+differs from its output). The response goes out once pass B and pass C have
+ended, and the body follows its 3,780 words. The FFT hold column is the time
+by which the first response word can be late before ingest refuses a
+sample: 96,270 cycles (frame N+1 position 1,340, which reuses body sample
+0's slot) less 3,780 less the response start. The model's pass B ends about 1,780
+cycles after the RTL's at 24 lanes (80,012 against the first response word
+at 78,232 cycles in the bench's workload run), so its 12,478 cycles are
+below the 14,260 that the bench holds without a refusal (see the interface
+description, "FFT engine holding a stream").
 
 .. include:: schedule_table.rst
 
 ``LANES`` is 24. It is the fewest lanes that hold one frame per 75,000
 cycles with two iterations: the bench's workload run reads 75,000 cycles at
 24 lanes and 84,280 at 16, where pass B waits for pass C's reads of the same
-IR bank. More lanes only add cells (about 530 each).
+IR bank. More lanes only add cells, about 730 each (see "Size").
+
+Size
+----
+
+The planned size is that of the synthesized netlist at ``LANES`` = 24. The
+first estimate was about 32,000 cells (28,400 at 32 lanes, counted unit by
+unit), and the first synthesis at 24 lanes (run p2) gave 56,892. The
+correlator lanes and the equalizer make up most of the difference. No
+accepted lane count comes near the estimate: ``make cells`` on the frozen
+RTL counts 50,978 cells at 16 lanes, 57,026 at 24 and 62,643 at 32, and 16
+lanes do not hold the frame rate with two iterations. Nothing is cut or
+padded to move the count.
+
+The table gives the cells of each unit from ``make cells`` on the frozen
+RTL at 24 lanes, which is the synthesis of runs s24 and s26. The script
+reads the statistics that synthesis takes per unit before it flattens the
+netlist. The flattened netlist holds 56,946 standard cells (``synth_cells``
+in the sign-off record of run s24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - planned at 24 lanes
+     - reason
+   * - ``ingest``
+     - 600
+     - 1,214
+     - frame lock, position counters, the release point comparison and a
+       three-sample skid
+   * - ``sample_buffer``
+     - 1,200
+     - 956
+     - within the estimate
+   * - ``corr_bank``
+     - 13,300 at 32 lanes, about 10,000 at 24
+     - 22,498
+     - 723 cells a lane (a 28-bit complex accumulator with its adds split
+       into 14-bit halves and a registered carry, operand select and
+       unload shift, 60 flops) against about 415 a lane in the estimate,
+       and 5,146 for the broadcast tree, the prefetch FIFO, the sequencer
+       and the chip generator
+   * - ``ir_store``
+     - 400
+     - 1,177
+     - request registers, read tracking and captured read data for three
+       clients (366 flops)
+   * - ``tail_canceller``
+     - 2,500
+     - 4,457
+     - two lanes of 1,106 cells with their pre-adders, and a chip
+       generator of its own (418)
+   * - ``fft_link``
+     - 600
+     - 4,680
+     - the eight-word output queue, the spill correction adders, the
+       checks against ingest's position, and the inbound capture and skid
+       (600 flops)
+   * - ``eq_store``
+     - 500
+     - 806
+     - read data captured at each of the four SRAMs (256 flops)
+   * - ``equalizer``
+     - 7,000
+     - 18,883
+     - six 16 x 16 products (\|H\|^2 and Y conj(H)) and two products of
+       W by the reciprocal, as Booth rows with carry-save trees, the
+       normalizing shift and rounding, and eight pipeline stages with the
+       H prefetch (1,276 flops, 1,252 buffers)
+   * - ``frame_ctrl``
+     - 600
+     - 1,618
+     - two frame-context slots, the schedule and the release point
+   * - ``ahb_regs``, ``cdc_bridge``
+     - 1,500
+     - 721
+     - within the estimate
+   * - ``reset_sync`` and the top level
+     -
+     - 16
+     -
+   * - total
+     - 28,400 at 32 lanes
+     - 57,026
+     -
+
+The chip generators (``pn_gen``, 200 in the estimate) are counted in
+``corr_bank`` and ``tail_canceller``.
+
+The locked ``cells`` figure is 64,000, twice the first estimate. The
+sign-off command's size check holds the synthesized netlist to at most 1.5
+times that figure, buffers and ties aside: 53,520 cells against at most
+96,000 in run s24.
 
 Clocks and resets
 -----------------

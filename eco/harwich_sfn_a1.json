@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=changes", "+test=twopath", "+test=oneiter", "+test=alternate", "+test=saturation",
+    "plusargs": ["+test=workload", "+test=changes", "+test=twopath", "+test=oneiter", "+test=floor_seen +case=alternate", "+test=saturation",
                  "+test=rst_core +seed=1", "+test=ahb_first", "+test=resets +seed=1", "+test=resets +seed=2",
                  "+test=fft_hold", "+test=dm_stall +seed=1"]
   },

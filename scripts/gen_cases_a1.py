@@ -31,16 +31,21 @@ def on_air(configs):
 NULL_TX1 = Channel({0: polar(PATH_GAIN, 10)})
 NULL_TX2 = Channel({1: polar(PATH_GAIN, 190 - 360 / BODY_LEN)})
 
+# alternate holds TX2_NEG at 1 while TX2 alternates on air, so it needs change 1. floor_seen is the same
+# stream with TX2 at +1 in every frame, as A0 and change 2 alone expect, and the same floors.
 CASES = {
     "alternate": dict(
-        frames=5, seed=21, noise=0.0, tx1=NULL_TX1, tx2=NULL_TX2,
+        frames=5, seed=21, noise=0.0, tx1=NULL_TX1, tx2=NULL_TX2, alternating=True,
         configs=[config_word(floor, 11, 0, 1) for floor in (0x0000, 0x0001, 0x0000, 0x0001, 0x0000)]),
+    "floor_seen": dict(
+        frames=5, seed=21, noise=0.0, tx1=NULL_TX1, tx2=NULL_TX2, alternating=False,
+        configs=[config_word(floor, 11, 0, 0) for floor in (0x0000, 0x0001, 0x0000, 0x0001, 0x0000)]),
 }
 
 
 def write_case(name, folder):
     case = CASES[name]
-    sent = on_air(case["configs"])
+    sent = on_air(case["configs"]) if case["alternating"] else case["configs"]
     rng = np.random.default_rng(case["seed"])
     symbols = qpsk(rng, case["frames"])
     samples, clipped = receive(symbols, sent, case["tx1"], case["tx2"], case["noise"], rng)

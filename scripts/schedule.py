@@ -65,10 +65,9 @@ def frame_steps(lanes, iterations, correlator_free, canceller_free, next_start_g
     steps["pass_c"] = spill_start + pass_c_cycles(lanes)
     steps["pass_b"] = spill_start + MAC_PASS_CYCLES + pass_c_passes(lanes) * 2 * TAPS
 
-    # response, then the body once pass B and pass C are done
-    steps["response_start"] = last
-    steps["response_end"] = last + BODY_LEN
-    body_start = max(steps["response_end"], steps["pass_b"], steps["pass_c"])
+    # the response once pass B and pass C are done, then the body
+    steps["response_start"] = max(steps["pass_b"], steps["pass_c"])
+    body_start = steps["response_start"] + BODY_LEN
     sent = body_start - 1
     for n in range(SPILL_LEN):
         sent = max(sent + 1, FRAME_CYCLES + arrival(n) + 1)
@@ -87,7 +86,9 @@ def schedule(lanes, iterations):
     for _ in range(FRAMES):
         steps = frame_steps(lanes, iterations, correlator_free, canceller_free, gate)
         steps["header_margin"] = FRAME_CYCLES + arrival(BUFFER_SPARE) - steps["last_correlation"]
-        steps["fft_hold"] = FRAME_CYCLES + arrival(HEADER_LEN + BUFFER_SPARE) - steps["body_start"]
+        # Body sample 0 holds the release point until it is read, after the whole response, and the next
+        # frame's sample 1,340 reuses its slot.
+        steps["fft_hold"] = FRAME_CYCLES + arrival(HEADER_LEN + BUFFER_SPARE) - BODY_LEN - steps["response_start"]
         frames.append(steps)
         correlator_free = max(steps["last_correlation"], steps["pass_c"]) - FRAME_CYCLES
         canceller_free = steps["pass_b"] - FRAME_CYCLES

@@ -1,6 +1,11 @@
 include = "signoff/harwich_sfn.limits.toml"
 design = "design.json"
 
+# The comparisons' solver calls are bounded in minutes, and in make signoff each configuration shares the
+# machine with three other groups. The rtl comparison took 54 to 81 s alone and 634 to 2,671 s in whole
+# runs, so every time-out gets three times its length.
+patience = 3
+
 [files]
 synth = "build/harwich_sfn/1_synth.v"
 odb = "build/harwich_sfn/final.odb"

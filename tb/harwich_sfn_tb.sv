@@ -10,6 +10,7 @@ module harwich_sfn_tb;
   localparam int MAX_OUTPUTS = MAX_FRAMES - 1;
   localparam int CFG_SAMPLE = 1000;          // frame F+1's configuration goes out with this sample of frame F
   localparam int BODY_RELEASE_SAMPLE = 1340; // next frame's sample that reuses body sample 0's slot
+  localparam int RESPONSE_LAST_SAMPLE = 1102; // last next-frame sample on which a held response may start
   localparam int FFT_LATENCY = 16;           // cycles from a transform's last word to its answer
 
   // REGISTER MAP
@@ -122,6 +123,8 @@ module harwich_sfn_tb;
   int  dm_stall_pct = 0;
   int  hold_within_frame = -1;    // body held up to the buffer limit
   int  hold_beyond_frame = -1;    // body held past it
+  int  response_within_frame = -1;  // stream held from its first response word up to the allowance
+  int  response_beyond_frame = -1;  // held one sample longer
   int  dm_hold_frame = -1;        // demapper held from this frame's last Y until the next frame's Y is offered
   int  last_output = -1;          // last frame with expected output
   bit  print_frame_figure = 1'b0;
@@ -224,6 +227,14 @@ module harwich_sfn_tb;
   longint hold_started = 0;
   longint hold_within_cycles = 0;
   longint hold_beyond_cycles = 0;
+  int     response_hold_frame = -1;
+  longint response_hold_offset [0:MAX_FRAMES] = '{default: 0};  // first response word from the frame's first sample
+  longint response_hold_cycles [0:MAX_FRAMES] = '{default: 0};
+  int     response_refusals [0:MAX_FRAMES] = '{default: 0};
+  longint response_start_first = 0;  // first response word taken, from its frame's first sample
+  longint response_start_last = 0;
+  int     response_gap = 0;       // cycles without a response word while the engine is ready
+  int     response_gap_max = 0;
 
   // demapper
   int     y_frames[$];
@@ -302,6 +313,7 @@ module harwich_sfn_tb;
       job_ready.delete();
       tx_active = 1'b0;
       hold_state = 0;
+      response_hold_frame = -1;
       y_frames.delete();
       y_accept.delete();
       dm_frame = -1;
@@ -341,6 +353,15 @@ module harwich_sfn_tb;
       dm_waiting = dm_valid && !dm_ready;
       dm_held = {dm_last, dm_data};
 
+      // The response is read from the IR store while no other client asks for it, so with the engine
+      // ready its words follow each other without a gap.
+      if (rx_count > 0 && rx_count < CARRIERS && fft_out_ready && !fft_out_valid) begin
+        response_gap++;
+        if (response_gap > response_gap_max) response_gap_max = response_gap;
+      end else begin
+        response_gap = 0;
+      end
+
       // FFT engine: transforms from the block
       if (fft_out_valid && fft_out_ready) begin
         if (rx_count == 0) begin
@@ -352,6 +373,11 @@ module harwich_sfn_tb;
           end
           if (rx_frame > last_output)
             error($sformatf("fft_out stream for frame %0d, which has no expected output", rx_frame));
+          else if (sof_seen[rx_frame]) begin
+            if (response_start_first == 0 || cycle - sof_cycle[rx_frame] < response_start_first)
+              response_start_first = cycle - sof_cycle[rx_frame];
+            if (cycle - sof_cycle[rx_frame] > response_start_last) response_start_last = cycle - sof_cycle[rx_frame];
+          end
         end
         if (rx_frame <= last_output) begin
           if ({fft_out_last, fft_out_data} != expected_fft_out(rx_frame, rx_count)) begin
@@ -389,11 +415,27 @@ module harwich_sfn_tb;
           job_ready.push_back(cycle + FFT_LATENCY);
           if (rx_frame <= MAX_FRAMES) fft_done[rx_frame] = 1'b1;
           rx_count = 0;
+          if (rx_frame + 1 == response_within_frame || rx_frame + 1 == response_beyond_frame) begin
+            hold_state = 1;
+            response_hold_frame = rx_frame + 1;
+          end
         end
       end
 
-      // FFT engine: hold of the body or random stalls
-      if (hold_state == 1 && fft_out_valid && !fft_out_ready) begin
+      // FFT engine: hold of the response, of the body, or random stalls
+      if (hold_state == 1 && response_hold_frame >= 0 && fft_out_valid && !fft_out_ready) begin
+        if (response_hold_frame >= MAX_FRAMES || !sof_seen[response_hold_frame + 1]) begin
+          error($sformatf("frame %0d response offered before the next frame started", response_hold_frame));
+          hold_release = cycle;
+        end else begin
+          hold_release = sof_cycle[response_hold_frame + 1] + sample_offset(
+              response_hold_frame == response_beyond_frame ? RESPONSE_LAST_SAMPLE + 1 : RESPONSE_LAST_SAMPLE);
+        end
+        response_hold_offset[response_hold_frame] = cycle - sof_cycle[response_hold_frame];
+        response_refusals[response_hold_frame] = refusals;
+        hold_started = cycle;
+        hold_state = 2;
+      end else if (hold_state == 1 && fft_out_valid && !fft_out_ready) begin
         if (rx_frame >= MAX_FRAMES || !sof_seen[rx_frame + 1]) begin
           error($sformatf("frame %0d body offered before the next frame started", rx_frame));
           hold_release = cycle;
@@ -406,8 +448,10 @@ module harwich_sfn_tb;
         if (hold_beyond) refusals_before_beyond = refusals;
       end
       if (hold_state == 2 && cycle + 1 >= hold_release) begin
-        if (hold_beyond) hold_beyond_cycles = cycle + 1 - hold_started;
+        if (response_hold_frame >= 0) response_hold_cycles[response_hold_frame] = cycle + 1 - hold_started;
+        else if (hold_beyond) hold_beyond_cycles = cycle + 1 - hold_started;
         else hold_within_cycles = cycle + 1 - hold_started;
+        response_hold_frame = -1;
         hold_state = 0;
       end
       if (hold_state != 0) fft_out_ready <= 1'b0;
@@ -1098,8 +1142,10 @@ module harwich_sfn_tb;
     logic [31:0] status;
     hold_within_frame = 0;
     hold_beyond_frame = 1;
-    if (last_output < 1) begin
-      error("the hold run needs two output frames");
+    response_within_frame = 2;
+    response_beyond_frame = 3;
+    if (last_output < 3) begin
+      error("the hold run needs four output frames");
       return;
     end
     ahb_write(ADDR_IRQ_EN, 32'h1);
@@ -1121,7 +1167,28 @@ module harwich_sfn_tb;
     status_wait(32'h1 << STATUS_HOLD, 32'h0, 1, "first read after STATUS clear", status);
     repeat (2) @(posedge ahb_hclk);
     if (ahb_irq !== 1'b0) error("ahb_irq high after STATUS clear");
-    wait_frames(2, last_output);
+
+    // response held up to the allowance, then one sample longer
+    wait_frames(2, 2);
+    report_response_hold(2);
+    if (refusals != response_refusals[2])
+      error($sformatf("sample refused in %0d cycles with the response held up to the limit",
+                      refusals - response_refusals[2]));
+    status_wait(32'h1 << STATUS_HOLD, 32'h0, 1, "HOLD after a response hold within the limit", status);
+    if (ahb_irq !== 1'b0) error("ahb_irq high after a response hold within the limit");
+    wait_frames(3, 3);
+    report_response_hold(3);
+    status_wait(32'h1 << STATUS_HOLD, 32'h1 << STATUS_HOLD, 40, "HOLD after a response hold one sample past the limit",
+                status);
+    wait_frames(4, last_output);
+  endtask
+
+  task automatic report_response_hold(input int frame);
+    $display("frame %0d response offered %0d cycles after the frame's first sample, held %0d cycles until frame %0d sample %0d, %0d cycles with a sample refused",
+             frame, response_hold_offset[frame], response_hold_cycles[frame], frame + 1,
+             frame == response_beyond_frame ? RESPONSE_LAST_SAMPLE + 1 : RESPONSE_LAST_SAMPLE,
+             refusals - response_refusals[frame]);
+    if (response_hold_cycles[frame] == 0) error($sformatf("frame %0d response hold did not take place", frame));
   endtask
 
   // FINAL CHECKS AND FIGURES
@@ -1147,6 +1214,11 @@ module harwich_sfn_tb;
       $display("largest interval between frame starts: %0d cycles", largest);
     end
     if (dm_stall_pct == 0 && latency_words > 0) $display("FIGURE eq_latency_cycles %0d", eq_latency_max);
+    if (response_start_last > 0)
+      $display("first response words taken %0d to %0d cycles after their frames' first samples", response_start_first,
+               response_start_last);
+    $display("longest gap in a response with the engine ready: %0d cycles", response_gap_max);
+    if (response_gap_max != 0) error($sformatf("response words %0d cycles apart with the engine ready", response_gap_max + 1));
   endtask
 
   // WATCHDOG
@@ -1235,7 +1307,7 @@ module harwich_sfn_tb;
       end
       "fft_hold": begin
         if (case_name == "") case_name = "workload";
-        if (frames == 0) frames = 3;
+        if (frames == 0) frames = 5;
       end
       "dm_stall": begin
         if (case_name == "") case_name = "series";

@@ -1,7 +1,7 @@
 diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
 --- a/tb/harwich_sfn_tb.sv
 +++ b/tb/harwich_sfn_tb.sv
-@@ -117,6 +117,8 @@
+@@ -118,6 +118,8 @@
    int  fe_limit = 0;              // samples to send
    bit  fe_enable = 1'b0;
    bit  cfg_every_frame = 1'b1;
@@ -10,7 +10,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    int  fft_stall_pct = 0;
    int  fft_gap_pct = 0;
    int  dm_stall_pct = 0;
-@@ -199,6 +201,7 @@
+@@ -202,6 +204,7 @@
    int     refusals = 0;
    int     refusals_before_beyond = 0;
    int     cfg_request [0:MAX_FRAMES];
@@ -18,7 +18,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    int     cfg_requests = 0;
  
    // FFT engine stand-in
-@@ -256,6 +259,15 @@
+@@ -267,6 +270,15 @@
      return fft_out_mem[frame * FFT_WORDS + index];
    endfunction
  
@@ -34,7 +34,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    function automatic int sample_offset(input int index);
      return int'((longint'(index) * 1000) / 63);
    endfunction
-@@ -517,10 +529,11 @@
+@@ -561,10 +573,11 @@
            relock = 1'b0;
          end
        end
@@ -48,7 +48,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
          cfg_requests++;
        end
        fe_wait = sample_offset(fe_index + 1) - sample_offset(fe_index) - 2;
-@@ -665,7 +678,8 @@
+@@ -709,7 +722,8 @@
      forever begin
        @(posedge clk);
        if (written < cfg_requests) begin
@@ -58,7 +58,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
          written++;
        end
      end
-@@ -987,6 +1001,10 @@
+@@ -1031,6 +1045,10 @@
      // core reset alone, within 10,000 cycles of frame 1's start, or inside frame 0 for a short case
      if (last_output >= 2) wait_cycle(sof_cycle[0] + FRAME_CYCLES - 10000 + random_below(20000));
      else wait_cycle(sof_cycle[0] + 20000 + random_below(50000));
@@ -69,55 +69,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
      #(random_below(1000) * period_ns / 1000.0);
      previous_locks = locks;
      reset_cycle = cycle;
-@@ -1124,6 +1142,47 @@
-     wait_frames(2, last_output);
-   endtask
- 
-+  // FLOOR_SEEN: clear at reset, set by a frame with subcarriers below the floor, sticky through a frame
-+  // without, cleared by a STATUS write, and clear while the equalizer idles after a last subcarrier below
-+  // the floor, whose floor_hit then holds.
-+  task automatic floor_seen_stays(input bit value, input int reads, input string what);
-+    logic [31:0] status;
-+    for (int n = 0; n < reads; n++) begin
-+      ahb_read(ADDR_STATUS, status);
-+      if (status[STATUS_FLOOR_SEEN] != value)
-+        error($sformatf("%s: STATUS read 0x%08h on read %0d", what, status, n));
-+      repeat (random_below(40)) @(posedge ahb_hclk);
-+    end
-+  endtask
-+
-+  task automatic run_alternate();
-+    logic [31:0] status;
-+    logic [31:0] mask;
-+    mask = 32'h1 << STATUS_FLOOR_SEEN;
-+    if (config_changes(32'h1)) error("case alternate changes TX2_NEG between frames");
-+    if (last_output != 3 || cfg_mem[0][31:16] != 0 || cfg_mem[1][31:16] == 0 || cfg_mem[2][31:16] != 0 ||
-+        cfg_mem[3][31:16] == 0)
-+      error("case alternate does not set FLOOR in frames 1 and 3 alone");
-+
-+    status_wait(mask, 0, 1, "FLOOR_SEEN after reset", status);
-+    start_case_stream(1'b1);
-+    wait_frames(0, 0);
-+    floor_seen_stays(1'b0, 4, "FLOOR_SEEN after a frame with FLOOR 0");
-+    wait_frames(1, 1);
-+    status_wait(mask, mask, 40, "FLOOR_SEEN after a frame below the floor", status);
-+    floor_seen_stays(1'b1, 8, "FLOOR_SEEN set");
-+    wait_frames(2, 2);
-+    floor_seen_stays(1'b1, 4, "FLOOR_SEEN through a frame with FLOOR 0");
-+    ahb_write(ADDR_STATUS, 32'h0);
-+    status_wait(mask, 0, 1, "first read after STATUS clear", status);
-+    floor_seen_stays(1'b0, 8, "FLOOR_SEEN after STATUS clear");
-+    wait_frames(3, 3);
-+    status_wait(mask, mask, 40, "FLOOR_SEEN after frame 3", status);
-+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
-+    status_wait(mask, 0, 1, "first read after the second STATUS clear", status);
-+    floor_seen_stays(1'b0, 24, "FLOOR_SEEN while the equalizer idles after subcarrier 3,779 below the floor");
-+  endtask
-+
-   // FINAL CHECKS AND FIGURES
-   task automatic check_frame_count();
-     logic [31:0] status;
-@@ -1223,6 +1282,7 @@
+@@ -1295,6 +1313,7 @@
          if (case_name == "") case_name = "oneiter";
          if (frames == 0) frames = 4;
          cfg_every_frame = 1'b0;
@@ -125,7 +77,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
        end
        "ahb_first": begin
          case_name = "";
-@@ -1232,6 +1292,12 @@
+@@ -1304,6 +1323,11 @@
          if (case_name == "") case_name = "workload";
          if (frames == 0) frames = 5;
          cfg_every_frame = 1'b0;
@@ -134,24 +86,23 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
 +      "alternate": begin
 +        if (case_name == "") case_name = "alternate";
 +        if (frames == 0) frames = 5;
-+        sign_on_air = 1'b0;
        end
        "fft_hold": begin
          if (case_name == "") case_name = "workload";
-@@ -1282,6 +1348,7 @@
-       "rst_core": run_rst_core();
-       "resets": run_resets();
-       "fft_hold": run_fft_hold();
-+      "alternate": run_alternate();
-       default: run_plain();
+@@ -1322,6 +1346,8 @@
+         $finish;
+       end
      endcase
- 
-@@ -1296,7 +1363,7 @@
-     if (test_name == "floor") begin
-       logic [31:0] status;
-       ahb_read(ADDR_STATUS, status);
--      if (status[STATUS_FLOOR_SEEN]) error("FLOOR_SEEN set in revision A0");
-+      if (!status[STATUS_FLOOR_SEEN]) error("FLOOR_SEEN clear after subcarriers below the floor");
++    // The case alternate holds the register's TX2_NEG, which TX2 sends inverted on odd frames.
++    if (case_name == "alternate") sign_on_air = 1'b0;
+     if (case_name != "") load_case();
+     watchdog_cycles = longint'(frames + 2) * FRAME_CYCLES + 200000;
+     $display("run %s, case %s, seed %0d, clk %.3f ns, hclk phase %.3f ns", test_name, case_name, seed, period_ns,
+@@ -1363,6 +1389,7 @@
+       if (!config_changes(32'h2)) error("case changes does not change the iteration count between frames");
+       if (!config_changes(32'hFFFF_1F00)) error("case changes does not change the thresholds between frames");
      end
-     if (test_name != "ahb_first") check_frame_count();
-     if (dm_hold_frame >= 0) begin
++    if (case_name == "alternate" && config_changes(32'h1)) error("case alternate changes TX2_NEG between frames");
+     if (test_name == "oneiter" && (cfg_mem[0] & 32'h2) == 0) error("case oneiter does not set ONE_ITER");
+     if (test_name == "floor" && csi_zero_words == 0) error("case floor has no subcarrier below the floor");
+     if (test_name == "floor") begin

@@ -1,0 +1,311 @@
+import math
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+flow_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+spare_limit = 30
+fanout_limit = 8
+
+# A script's name gives its label in the log and its report names (change1_eco.py: change1).
+label = re.sub(r"_eco$", "", os.path.splitext(os.path.basename(sys.argv[0]))[0])
+source = os.environ["INPUT"]
+output = os.environ["OUTPUT"]
+stem = os.path.splitext(output)[0]
+reports = os.environ.get("REPORTS", os.path.dirname(output))
+
+# The logic part alone runs on a placed database, to try the rewiring before A0 is routed. Without this
+# switch an unrouted input is an error, never a silent skip of the routing part.
+logic_only = os.environ.get("ECO_LOGIC_ONLY") == "1"
+
+
+def fail(message):
+    print(f"{label}: {message}", file=sys.stderr)
+    for path in (output, f"{stem}.def", f"{stem}.v"):
+        if os.path.exists(path):
+            os.remove(path)
+    # openroad -python prints a traceback on SystemExit, so leave directly.
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(1)
+
+
+def tcl(command):
+    # evalTclString returns an error as text, so the command runs under catch.
+    if design.evalTclString(f"catch {{{command}}} flow_message") != "0":
+        fail(f"{command.split()[0]}: {design.evalTclString('set flow_message')}")
+
+
+# DATABASE
+# An earlier output is removed first, so that a failed run leaves none.
+for path in (output, f"{stem}.def", f"{stem}.v"):
+    if os.path.exists(path):
+        os.remove(path)
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(source)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+routed = any(net.getWire() is not None for net in block.getNets())
+if not routed and not logic_only:
+    fail(f"{source} holds no routing; set ECO_LOGIC_ONLY=1 to try the logic part alone")
+
+
+# NETLIST QUERIES
+def find_net(name):
+    net = block.findNet(name)
+    if net is None:
+        fail(f"no net {name}")
+    return net
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def is_flop(inst):
+    return re.match(r"sg13g2_s?dfr", inst.getMaster().getName()) is not None
+
+
+def is_buffer(inst):
+    return re.match(r"sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def pin_point(iterm):
+    return centre(iterm.getInst())
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def port_net(name):
+    # The net behind a port's input buffers
+    bterm = block.findBTerm(name)
+    if bterm is None or bterm.getNet() is None:
+        fail(f"no port {name}")
+    return bterm.getNet()
+
+
+def iterm_net(inst, pin):
+    return inst.findITerm(pin).getNet()
+
+
+# CLOCK DOMAIN OF A SPARE FLOP
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        source_pin = driver(net)
+        if source_pin is None:
+            return None
+        inputs = [term for term in source_pin.getInst().getITerms()
+                  if term.isInputSignal() and term.getNet() is not None and term.getMTerm().getName() in ("A", "CLK")]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+# SPARES
+# A spare is free while every input sits on its cluster's tie nets and its output drives nothing, so the
+# spares that an earlier change took are never taken again.
+spare_pattern = re.compile(r"spare_(\d+)_(inv|nand|nor|xor|mux|ff)$")
+spares = {}
+for inst in block.getInsts():
+    found = spare_pattern.match(inst.getName())
+    if found:
+        spares.setdefault(found.group(2), []).append(inst)
+used = set()
+edits = []            # (spare, role, points it joins)
+touched = set()
+joined = []           # (cell, pin, net) of every new connection
+
+
+def is_tie(net):
+    source_pin = driver(net) if net else None
+    return source_pin is not None and source_pin.getInst().getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi")
+
+
+def free(inst):
+    if inst.getName() in used:
+        return False
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and iterm.getMTerm().getName() not in ("CLK", "SCE", "SCD", "RESET_B"):
+            if not is_tie(iterm.getNet()):
+                return False
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            if any(load.getMTerm().getName() != "SCD" for load in loads(iterm.getNet())):
+                return False
+    return True
+
+
+def take(kind, points, domain=None):
+    target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    choices = [inst for inst in spares.get(kind, []) if free(inst)]
+    if domain is not None:
+        # a flop whose output is a chain end drives a scan port and cannot start a synchronizer
+        choices = [inst for inst in choices if clock_port(inst.findITerm("CLK")) == domain
+                   and not inst.findITerm("Q").getNet().getBTerms()]
+    if not choices:
+        fail(f"no free spare {kind}" + (f" on {domain}" if domain else ""))
+    inst = min(choices, key=lambda candidate: distance(centre(candidate), target))
+    used.add(inst.getName())
+    return inst
+
+
+# CONNECTIONS
+def connect(inst, pin, net):
+    iterm = inst.findITerm(pin)
+    if iterm.getNet() is not None:
+        touched.add(iterm.getNet().getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    touched.add(net.getName())
+    joined.append((inst, pin, net))
+
+
+def output_net(inst, pin, name):
+    iterm = inst.findITerm(pin)
+    if iterm.getNet() is not None:
+        net = iterm.getNet()
+        if net.getName() != name and block.findNet(name) is None:
+            net.rename(name)
+    else:
+        net = odb.dbNet.create(block, name)
+        if net is None:
+            fail(f"net {name} exists already")
+        iterm.connect(net)
+    touched.add(net.getName())
+    return net
+
+
+# EDIT SESSION
+# Spare gates are dont_touch, which OpenDB honours on connect: lift it for the edit only.
+protected = [inst for kind in spares for inst in spares[kind] if inst.isDoNotTouch()]
+
+
+def begin():
+    if routed:
+        tcl(f"source {flow_dir}/corners.tcl")
+        tcl("design_settings")
+        tcl("set_global_routing_layer_adjustment Metal2 0.65")
+        tcl("set_global_routing_layer_adjustment Metal3 0.5")
+        tcl("set_global_routing_layer_adjustment Metal4-Metal5 0.15")
+        tcl("global_route -start_incremental")
+    for inst in protected:
+        inst.setDoNotTouch(False)
+
+
+# LONG CONNECTIONS
+# A new gate input more than 300 um from its driver is fed through pairs of spare inverters, placed at
+# equal steps along the span so that no piece is longer than about 300 um. Run s6's ECO left
+# u_equalizer.floor_hit 1.45 mm long into its NAND, and its Metal3 reached an antenna ratio of 232.75
+# against 200; on run s8's database the same input, 479 um from its driver, still reached 225.27. A
+# metal-only change can add no diode. A synchronizer's first stage keeps its direct connection, since the
+# crossing check wants one register's output there.
+repeat_length = 300.0
+
+
+def add_repeaters(change, keep_direct=()):
+    for inst, pin, net in list(joined):
+        source_pin = driver(net)
+        if not spare_pattern.match(inst.getName()) or pin in ("RESET_B", "CLK") or source_pin is None:
+            continue
+        if inst in keep_direct or is_tie(net) or iterm_net(inst, pin) != net:
+            continue
+        start = pin_point(source_pin)
+        end = centre(inst)
+        span = distance(start, end)
+        pieces = math.ceil(span / repeat_length)
+        feed = net
+        for step in range(1, pieces):
+            point = (start[0] + (end[0] - start[0]) * step / pieces, start[1] + (end[1] - start[1]) * step / pieces)
+            first = take("inv", [point])
+            second = take("inv", [centre(first)])
+            inverted = output_net(first, "Y", f"{net.getName()}_{inst.getName()}_n{step}")
+            connect(first, "A", feed)
+            feed = output_net(second, "Y", f"{net.getName()}_{inst.getName()}_{step}")
+            connect(second, "A", inverted)
+            edits.append((first, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}, {span:.0f} um", [point]))
+            edits.append((second, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}", [centre(first)]))
+        if pieces > 1:
+            connect(inst, pin, feed)
+
+
+# REPORT AND ROUTING
+def finish():
+    for inst in protected:
+        inst.setDoNotTouch(True)
+
+    # nets that the change loads beyond the fanout limit
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is not None and driver(net) is not None and len(loads(net)) > fanout_limit:
+            print(f"{label}: {name} drives {len(loads(net))} loads, over the fanout limit of {fanout_limit}")
+
+    # spare list
+    lines = [f"{'spare':<16} {'cell':<18} {'x um':>7} {'y um':>7} {'far pin um':>10}  role"]
+    for inst, role, points in edits:
+        x, y = centre(inst)
+        far = max(distance((x, y), point) for point in points)
+        lines.append(f"{inst.getName():<16} {inst.getMaster().getName():<18} {x:7.1f} {y:7.1f} {far:10.1f}  {role}")
+    kinds = {}
+    for inst, _, _ in edits:
+        kind = spare_pattern.match(inst.getName()).group(2)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    lines.append(f"{len(edits)} spare gates ({summary}), limit {spare_limit}; {len(touched)} nets touched")
+    for line in lines:
+        print(f"{label}: {line}")
+    os.makedirs(reports, exist_ok=True)
+    with open(f"{reports}/spares_{label}.txt", "w") as handle:
+        handle.write(f"{source} -> {output}\n" + "\n".join(lines) + "\n")
+    if len(edits) > spare_limit:
+        fail(f"{len(edits)} spare gates, more than {spare_limit}")
+
+    # The wires of every touched net are destroyed and routed again; the rest of the routing stays.
+    if routed:
+        for name in sorted(touched):
+            net = block.findNet(name)
+            if net is not None and net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        tcl("global_route -end_incremental")
+
+        # This detailed_route takes its layers from set_routing_layers only (DRT-0509); Metal1 is open to
+        # it, as to the flow's own detailed route.
+        tcl("set_routing_layers -signal Metal1-Metal5")
+        tcl(f"detailed_route -output_drc {reports}/{label}_drc.rpt -verbose 1")
+        with open(f"{reports}/{label}_drc.rpt") as handle:
+            markers = handle.read().count("violation type")
+        if markers:
+            fail(f"detailed route left {markers} DRC markers (see {reports}/{label}_drc.rpt)")
+
+        # A diode would be a new cell, so antenna violations are reported and left to sign-off.
+        antennas = design.evalTclString(f"check_antennas -report_file {reports}/{label}_antennas.rpt")
+        print(f"{label}: check_antennas: {antennas} violations")
+    else:
+        print(f"{label}: logic part only (ECO_LOGIC_ONLY=1); no routing was changed")
+
+    design.writeDb(output)
+    tcl(f"write_def {stem}.def")
+    tcl(f"write_verilog {stem}.v")
