@@ -1238,6 +1238,7 @@ module harwich_sfn_tb;
   // MAIN
   initial begin
     int first_hresetn_edge;
+    realtime core_release;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1327,21 +1328,20 @@ module harwich_sfn_tb;
     $display("run %s, case %s, seed %0d, clk %.3f ns, hclk phase %.3f ns", test_name, case_name, seed, period_ns,
              hclk_phase_ns);
 
-    // both resets from time zero, released in random order
+    // Both resets from time zero, released in random order. The core reset is released by a process of its
+    // own and waited for at the end, with no fork and join: in the coverage build of the A1 bench, Verilator
+    // split this initial block and lost a join's state (__Vfork_1__sync not declared).
     first_hresetn_edge = 2 + random_below(4);
+    core_release = (8 + random_below(8)) * period_ns + random_below(1000) * period_ns / 1000.0;
     fork
-      begin
-        #((8 + random_below(8)) * period_ns + random_below(1000) * period_ns / 1000.0);
-        rst_n = 1'b1;
-      end
-      begin
-        ahb_take(1'b1);
-        if (test_name == "ahb_first") wait (rst_n);
-        repeat (first_hresetn_edge) ahb_step();
-        ahb_hresetn = 1'b1;
-        if (test_name != "ahb_first") ahb_give();
-      end
-    join
+      #(core_release) rst_n = 1'b1;
+    join_none
+    ahb_take(1'b1);
+    if (test_name == "ahb_first") wait (rst_n);
+    repeat (first_hresetn_edge) ahb_step();
+    ahb_hresetn = 1'b1;
+    if (test_name != "ahb_first") ahb_give();
+    wait (rst_n);
     // In ahb_first the bus is still taken here, so that its first transfer falls in the first cycle after reset.
     if (test_name != "ahb_first") repeat (4) @(posedge ahb_hclk);
 
