@@ -24,13 +24,15 @@ all: dplace
 # A stage's stamp holds the hash of its inputs and settings ($(1), $(2)). It is dated just
 # before the stage's output ($(3)) when that output was built from the same hash, and renewed
 # only when the hash changes, so a stage reruns on new content and never on a new date alone.
-# The new hash goes to a file named by the shell's process id, so that the sign-off's three
-# groups, which evaluate the same stamps at once, never move each other's file.
+# The new hash goes to a file named by the shell's process id, so that the sign-off's groups,
+# which evaluate the same stamps at once, never move each other's file. It is dated before it is
+# moved into place: moved first and dated after, a stamp newer than its output was seen by another
+# group in between, which built A0's synthesis again in run s28.
 define stamp
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
 	 if [ -e $(3) ] && cmp -s $$new $(3).hash; then \
-	   mv $$new $@; touch -r $(3) -d '-1 second' $@; \
+	   touch -r $(3) -d '-1 second' $$new; mv $$new $@; \
 	 elif cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
