@@ -8,56 +8,65 @@ cell clusters, and the steppings change only metal and via masks on top of
 it. What is seen at the ports and registers is given in the interface
 description, and the two late changes in the revision A1 notes.
 
-Figures below come from run s26 (a fresh clone of the current flow, A0 and
-A1 SIGNOFF PASS) unless another run is named. They will be replaced by the
-figures of the release run.
+Figures below come from run s28, the release run of release 1.0 (a fresh
+clone, ``make signoff RELEASE=1`` with SIGNOFF PASS on A0, A1 and C2),
+unless another run is named.
 
 Hand-off files
 --------------
 
-``make handoff`` collects the hand-off into ``build/handoff/`` for each
-revision: A0, A1 and the change-2 stepping (C2). The timing views are
-written by ``make views`` from each revision's final database, one corner
-and one mode per openroad session. Each view is read back by the tool that
-the chip uses for it. File names below follow the views of run s26.
+``make handoff`` writes the hand-off of A0 and of each stepping to
+``build/handoff``, one folder per revision (``harwich_sfn``,
+``harwich_sfn_a1``, ``harwich_sfn_c2``). A stepping's views are written by
+``flow/views.tcl`` from the stepping's own final database, as ``make views``
+writes A0's, one corner and one mode per openroad session. Every file is
+then read back once by the tool that takes it (``flow/handoff_read.tcl``),
+and ``build/handoff/SHA256SUMS`` is written only when every read has
+passed. A read that ends with an error or prints a warning fails the
+hand-off, and so does a missing file. The cell is ``harwich_sfn`` in every
+revision.
 
 .. list-table::
    :header-rows: 1
 
-   * - file (per revision)
+   * - file
      - contents
      - read back by
    * - ``harwich_sfn.gds``
-     - layout, streamed by KLayout with the kit's cell views
-     -
+     - layout, streamed by KLayout from the final DEF with the kit's cell
+       views
+     - KLayout, in ``eco/mask_diff.py``
    * - ``harwich_sfn.lef``
-     - abstract: pins, supply straps, obstructions
-     - OpenROAD
+     - abstract (``write_abstract_lef``), supply pins on TopMetal1
+     - OpenROAD with the kit's technology LEF: class BLOCK, size equal to
+       the die, pins equal to the database's ports
    * - ``harwich_sfn.v``
-     - netlist without supplies and without filler cells
-     - OpenSTA, with the kit's Liberty, the SPEF and the SDC
+     - netlist without filler cells
+     - OpenSTA with the kit's cell and SRAM Liberty of the corner
    * - ``harwich_sfn_pg.v``
      - netlist with supply connections and filler cells, for the chip's LVS
-     -
+     - OpenROAD with the kit's LEF: every supply pin on VDD or VSS, the
+       instance count equal to the database's
    * - ``harwich_sfn_slow.spef``, ``harwich_sfn_fast.spef``
-     - routed parasitics per corner
-     - OpenSTA, with the netlist
+     - routed parasitics at the slow and the fast corner
+     - OpenSTA: every driver with a load is annotated
    * - ``harwich_sfn_func.sdc``, ``harwich_sfn_shift.sdc``
-     - block constraints per mode, written with the clock tree built
-     - OpenSTA, with the netlist
+     - the mode's constraints as OpenSTA reads them, with propagated
+       clocks (``write_sdc``)
+     - OpenSTA: ``report_checks`` finds setup and hold paths in each mode
+       at each corner
    * - ``harwich_sfn_MODE_CORNER.lib``
-     - timing model per mode (func, shift) and corner (slow, fast)
-     - Yosys
-   * - ECO scripts and patches
-     - the stepping's ECO scripts with its RTL and bench patches (A1:
+     - timing model of each mode (func, shift) at the slow and the fast
+       corner (``write_timing_model``)
+     - Yosys, ``read_liberty -lib``: cell ``harwich_sfn`` with its inputs
+       and outputs
+   * - ``eco/`` (steppings)
+     - the stepping's ECO scripts and its RTL and bench patches (A1:
        change 1, then change 2; C2: change 2 alone)
-     -
-   * - mask-layer difference
-     - the stepping's layer comparison against A0
-     -
-   * - checksum list
-     - a checksum of every file above
-     -
+     - not read, copies of the repository's files
+   * - ``mask_diff.txt`` (steppings)
+     - every layer of the kit's layer map compared with A0
+     - written by ``eco/mask_diff.py``
 
 Corners are ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` of the kit (SRAMs
 at their fast model, -55 C). The SPEF comes from the kit's nominal
@@ -67,10 +76,19 @@ SDC's driving cell, so the top's own drivers set the input transitions.
 Their arcs include the block's clock insertion delay, so a top-level STA
 with the models needs no latency of its own for the block.
 
+Note that the read-back times the views with the kit's cell Liberty
+(revision 0.1.4), while sign-off times the same design with the copy of
+the cell Liberty that the OpenROAD flow installation carries (revision
+0.1.3). Their delay tables are equal, but 0.1.4 gives each input pin a
+range of capacitance, and its upper end reads 0.137 ns less setup slack
+and about 0.05 ns less hold slack on A0 (implementation notes, "Global
+route timing against sign-off"). The read-back's own worst slacks are
+listed under "Port budgets" below. They are not sign-off figures.
+
 Die and pins
 ------------
 
-The die is 2,246.88 x 1,614.06 um (3,626,599 um2, run s26). The core is
+The die is 2,246.88 x 1,614.06 um (3,626,599 um2, run s28). The core is
 2,226.72 x 1,591.38 um with its origin at (10.08, 11.34) um, so the ring
 between core and die edge is 10.08 um on the west and east and 11.34 um on
 the south and north. The ring carries nothing but the signal pins. The
@@ -79,7 +97,7 @@ every pin and its order.
 
 Signal pins are 0.2 x 1.0 um on the die edge, in natural name order within
 each group, ten routing tracks apart. Positions are pin centres in um from
-the die's lower left corner (run s26 abstract).
+the die's lower left corner (run s28 abstract).
 
 =====================  =====  =====  ======  =====================  ====
 ports                  count  edge   layer   position (um)          step
@@ -98,7 +116,7 @@ carries only its supply straps. Nothing of the block is drawn on TopMetal2,
 which belongs to the chip. The chip may route signals and its own supply
 over the block on TopMetal2, and must not use TopMetal1 or any layer below
 it there. Sign-off found no net above Metal5 and no wire on TopMetal1 or
-TopMetal2 (run s26).
+TopMetal2 (run s28).
 
 The keep-outs inside the block need nothing from the chip. They are a halo
 of 2 um (east and west) and 2.5 um (north and south) round each SRAM, a
@@ -107,7 +125,7 @@ of 2 um (east and west) and 2.5 um (north and south) round each SRAM, a
 channel mouths on the middle column.
 
 Note that the GDS contains filler cells but no metal fill, and sign-off ran
-DRC without the density rules (run s26). The chip's fill and density check
+DRC without the density rules (run s28). The chip's fill and density check
 must therefore cover the block's area. The SRAM insides were checked as
 black boxes, as the kit supplies them.
 
@@ -117,7 +135,7 @@ Supply
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
 SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The supply pins
 are the grid's TopMetal1 straps, 29 for each net, 2.2 um wide and running
-north to south over the core height (run s26 abstract). Each net's straps
+north to south over the core height (run s28 abstract). Each net's straps
 are 75.6 um apart, and the two nets alternate every 37.8 um, with the first
 ``VDD`` strap centred at x = 47.88 um and the first ``VSS`` strap at
 85.68 um. A chip TopMetal2 strap that crosses them joins every strap of its
@@ -132,10 +150,10 @@ below, with ideal supplies on the TopMetal1 pins. It does not judge current
 density. The chip's own drop up to those pins adds to the block's. If the
 sum is held to the same 3% of 1.2 V (36 mV) per rail, the chip may drop up
 to 34.8 mV on ``VDD`` and 34.7 mV on ``VSS`` at the block's pins at this
-power (run s26).
+power (run s28).
 
 =======  ================  =====  ===================================
-rail     drop (run s26)    limit  worst point (um from die origin)
+rail     drop (run s28)    limit  worst point (um from die origin)
 =======  ================  =====  ===================================
 ``VDD``  0.098% (1.17 mV)  3%     ``clkbuf_7_38_0_clk_regs``,
                                   (855.6, 1,195.0)
@@ -149,7 +167,7 @@ cell delays, so glitch power is left out. The figures are therefore
 estimates.
 
 ==================================  =====
-power (run s26, ``typ_1p20V_25C``)  mW
+power (run s28, ``typ_1p20V_25C``)  mW
 ==================================  =====
 total                               57.92
 clock network                       28.45
@@ -159,15 +177,15 @@ SRAMs                               6.82
 leakage, within the groups above    0.02
 ==================================  =====
 
-That is a mean supply current of about 48 mA (run s26, an estimate). A1
-reads 57.92 mW and the same drop on both rails (run s26).
+That is a mean supply current of about 48 mA (run s28, an estimate). A1
+reads 57.92 mW and the same drop on both rails (run s28).
 
 Clocks and resets
 -----------------
 
 ========  ============  ========  =====  ===========================
 clock     port          func      shift  insertion delay, slow / typ
-                                         / fast (run s26)
+                                         / fast (run s28)
 ========  ============  ========  =====  ===========================
 ``clk``   ``clk``       8.333 ns  40 ns  3.56 / 2.25 / 1.52 ns
 ``hclk``  ``ahb_hclk``  20 ns     40 ns  0.58 / 0.36 / 0.24 ns
@@ -178,7 +196,7 @@ by two-flop synchronizers and held bundles, so the chip needs no phase
 relation between them. The insertion delay is the mean clock arrival at the
 block's registers. The port registers of ``clk`` lie within 0.41 ns of that
 mean at the slow corner (sign-off's limit 0.5 ns), and those of ``hclk``
-within 0.003 ns (run s26).
+within 0.003 ns (run s28).
 
 ===============  ============  ===========================  ==============
 reset            assertion     release                      minimum length
@@ -240,7 +258,7 @@ placement. Chains never mix clock domains, and no chain ends on a
 synchronizer's first stage. The spare flops are on the chains too.
 
 ======  ============  ================
-chains  clock         length (run s26)
+chains  clock         length (run s28)
 ======  ============  ================
 0       ``clk``       918
 1 to 6  ``clk``       919 each
@@ -253,7 +271,7 @@ opens every clock gate through its ``SCE``. ``scan_mode`` opens the chain
 ports and bypasses the reset synchronizer, so ``rst_n`` reaches the
 registers directly and the tester must hold it high while shifting. A shift
 through every chain of the routed netlist passed in 983 cycles at 40 ns
-(run s26).
+(run s28).
 
 The signed-off modes are func (both controls at 0) and shift (both at 1).
 Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode
@@ -264,7 +282,7 @@ Spare clusters
 
 A0 places 186 spare clusters, ``spare_000`` to ``spare_185``, spread over
 the core so that every cell lies within 112 um of a spare of each kind.
-They take 2.35% of the routed cell area (run s26).
+They take 2.35% of the routed cell area (run s28).
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +303,7 @@ They take 2.35% of the routed cell area (run s26).
      - drive the cluster's tie nets
 
 The spare flop is clocked by ``ahb_hclk`` in 4 clusters near the register
-file and by ``clk`` in the other 182 (run s26). Gates and ties are marked
+file and by ``clk`` in the other 182 (run s28). Gates and ties are marked
 dont_touch.
 
 The ECO scripts find a spare by its name (``spare_NNN_KIND``) and take it
@@ -294,8 +312,8 @@ driven by a tie cell and its output drives nothing but a scan input. A flop
 must also be on the wanted clock and must not end a chain. The scripts take
 the free spare of the wanted kind nearest to the pins that it joins, so a
 later metal change on A1 finds the remaining spares the same way. A1 used
-26 spares in run s26, which leaves 173 inverters, 183 NAND and 183 NOR
-gates, 185 XOR gates, 184 muxes and 182 flops free. Only one of those flops
+26 spares in run s28, which leaves 173 inverters, 181 NAND and 184 NOR
+gates, 185 XOR gates, 185 muxes and 182 flops free. Only one of those flops
 is on ``ahb_hclk``.
 
 Steppings
@@ -303,56 +321,59 @@ Steppings
 
 A1 carries both late changes of the specification, built by ECO scripts on
 the routed A0 database: the TX2 sign alternating with the frame number
-(change 1) and the sticky FLOOR_SEEN status bit (change 2). In run s26 it
-took 1 spare for change 1 and 25 for change 2 (13 for the logic and 12
-inverters that split its long wires) and rerouted 66 nets. No cell is
-added, moved or resized. A1 signs off with setup +0.132 ns at the slow
-corner and hold +0.057 ns at the fast corner (run s26).
+(change 1, ``eco/change1_eco.py``) and the sticky FLOOR_SEEN status bit
+(change 2, ``eco/change2_eco.py``), applied in that order. C2 carries
+change 2 alone. Change 1 follows a revised MISO profile that still awaits
+approval, so change 2 must be deliverable without it. Each change also has
+its RTL patch and bench patch in ``eco/``, and each stepping has its own
+sign-off configuration with the locked limits and a ``[frozen]`` table.
+No cell is added, moved or resized.
 
-C2 carries change 2 alone. Change 1 follows a revised MISO profile that
-still awaits approval, and C2 is the stepping without it. C2 is built on
-the routed A0 database by the same change-2 script and signed off with its
-own configuration in the same way.
+Change 1 takes one spare (an XOR) and change 2 takes 25 (4 flops, 9 gates
+and 12 inverters that split its long wires), the same cells in A1 and C2
+(run s28).
 
-The layer comparison of run s26 found every layer through Contact equal in
-A0 and A1 (10 layers, among them Activ, GatPoly, Cont, NWell and pSD), and
-found the planted fault (one Activ shape moved by one site). It does not
-compare the metal and via layers. The masks that A1 changes are read here
-from the router's totals, which differ on Metal1 to Metal5 and on Via1 to
-Via4 and are zero on TopMetal1 and TopMetal2 in both. A1's mask set is
-therefore expected to be Metal1 to Metal5 with Via1 to Via4. The per-layer
-comparison in the hand-off gives the list itself.
+The hand-off compares every layer of the kit's layer map with A0
+(``mask_diff.txt``). Both steppings differ on the same nine masks, and on
+no other layer:
 
-================  ===========  ===========
-run s26           A0           A1
-================  ===========  ===========
-Metal1 wire (um)  11,634.7     11,641.4
-Metal2 wire (um)  918,314.5    919,716.7
-Metal3 wire (um)  1,803,919.4  1,806,130.4
-Metal4 wire (um)  1,128,042.5  1,128,287.9
-Metal5 wire (um)  979,645.6    980,203.8
-Via1 vias         227,388      227,414
-Via2 vias         216,286      216,354
-Via3 vias         40,045       40,074
-Via4 vias         18,768       18,792
-================  ===========  ===========
+========  ==========================  =====================  =====================
+stepping  masks that differ           shapes differing (A1)  shapes differing (C2)
+========  ==========================  =====================  =====================
+A1, C2    Metal1 to Metal5,           Metal1 17, Via1 82,    Metal1 14, Via1 74,
+          Via1 to Via4                Metal2 288, Via2 324,  Metal2 254, Via2 280,
+                                      Metal3 175, Via3 49,   Metal3 154, Via3 43,
+                                      Metal4 36, Via4 26,    Metal4 33, Via4 26,
+                                      Metal5 13              Metal5 13
+========  ==========================  =====================  =====================
 
-Run s26 predates C2, so C2's layer comparison and mask list will be filled
-in from the release run.
+Activ, GatPoly, Cont, NWell, pSD and the other base layers with shapes are
+equal, and so are TopVia1 and TopMetal1. The comparison through Contact
+also found its planted fault (one Activ shape moved by one site) for each
+stepping.
 
 Open items
 ----------
 
-These stand in ``signoff/pending``, each with its figure:
+Nothing stands in ``signoff/pending``. The sign-off command's RTL
+comparison failed in whole runs that shared the machine with other jobs
+(run s27 on the current database, after about 4,300 s) and passed in the
+release run, which had the machine to itself (run s28, 1,397 to 1,490 s).
+``make signoff`` should therefore not share the machine.
 
-- the cell count is 56,892 after synthesis against the 32,000 planned,
-  because the correlator lanes and the equalizer are larger than estimated;
-- the sign-off command's RTL comparison failed in the whole runs of runs
-  s12, s13, s18, s19h and s23 and passed alone on the same databases every
-  time. It passed in the whole runs of run s26 for A0 (848 s) and A1
-  (960 s). It stands as a ``tool:`` row for A0 and A1, with the run alone
-  as the stand-in.
+Timed with the kit's cell Liberty (revision 0.1.4) instead of sign-off's
+copy (0.1.3), the delivered views read as follows in the read-back of
+run s28. The SDC, SPEF and netlists are the delivered ones. These are not
+sign-off figures, but a chip team that times the block with revision 0.1.4
+will see them.
+
+========  =====================  ========================
+revision  setup, func, slow (ns)  hold, shift, fast (ns)
+========  =====================  ========================
+A0        +0.027                 -0.003
+A1        -0.137                 -0.005
+C2        -0.111                 -0.005
+========  =====================  ========================
 
 Not covered by the block's sign-off, as noted above: metal fill and
-density, current density, glitch power, the capture mode, and every figure
-of C2.
+density, current density, glitch power and the capture mode.

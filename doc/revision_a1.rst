@@ -167,9 +167,10 @@ Antenna violations are only reported (``change1_antennas.rpt``,
 Spare gates
 -----------
 
-The table gives the spares of the trial on run s26's database (run folder
-h1). Far pin is the Manhattan distance to the farthest pin that the cell
-joins. C2 and the change 2 step of A1 took the same spares.
+The table gives the spares that the scripts took on the signed-off A0
+database (runs s27 and s28, the same in both). Far pin is the Manhattan
+distance to the farthest pin that the cell joins. C2 and the change 2 step
+of A1 took the same spares.
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +186,15 @@ joins. C2 and the change 2 step of A1 took the same spares.
    * - 2
      - ``spare_085_ff``
      - sticky bit, ``clk``
-     - 52
+     - 118
    * - 2
      - ``spare_074_nand``
      - ``floor_hit`` and its advance
      - 1,441
    * - 2
-     - ``spare_085_inv``, ``_nor``, ``_mux``
-     - sticky hold, clear, next state
-     - 8, 55, 368
+     - ``spare_085_inv``, ``spare_085_nand``, ``spare_011_nand``
+     - clear inverted, hold unless cleared, next state
+     - 52, 6, 471
    * - 2
      - ``spare_011_ff``, ``spare_019_ff``
      - synchronizer, ``hclk``
@@ -203,10 +204,11 @@ joins. C2 and the change 2 step of A1 took the same spares.
      - FLOOR_SEEN read register, ``hclk``
      - 99
    * - 2
-     - ``spare_011_nand``, ``spare_110_nor``, ``spare_019_nand``,
+     - ``spare_019_nand``, ``spare_110_nor``, ``spare_110_nand``,
        ``spare_019_nor``, ``spare_110_mux``
-     - clear mask, STATUS decode, read value, read load
-     - 57, 98, 106, 107, 89
+     - clear mask, STATUS read outside a STATUS write, read value, read
+       load
+     - 154, 98, 113, 111, 89
    * - 2
      - ``spare_078_inv``, ``spare_023_inv``
      - repeaters of ``floor_hit`` (475 um)
@@ -217,12 +219,13 @@ joins. C2 and the change 2 step of A1 took the same spares.
      - repeaters of ``floor_hit_take`` (1,441 um)
      - 63 to 200
    * - 2
-     - ``spare_173_inv``, ``spare_062_inv``
-     - repeaters of ``floor_event_n`` (368 um)
-     - 54, 139
+     - ``spare_062_inv``, ``spare_158_inv``
+     - repeaters of ``floor_event_n`` (471 um)
+     - 66, 133
 
-Change 1 takes one gate. Change 2 takes 25: four flops and nine gates for
-the logic, and twelve inverters as repeaters. The longest new connection
+Change 1 takes one gate. Change 2 takes 25 (4 ff, 13 inv, 1 mux, 5 nand,
+2 nor): four flops and nine gates for the logic, and twelve inverters as
+repeaters. The scripts touched 4 nets for change 1 and 62 for change 2. The longest new connection
 is ``floor_hit_take`` (1,441 um): its A0 gate has no load, so the placer
 left it beside the equalizer's valid flops at the east edge.
 
@@ -279,7 +282,7 @@ Two points of the rule needed a decision:
   !clear``), which takes the same number of spares and leaves no input on
   a tie.
 
-.. list-table:: SCOAP figures of the spare pins (trial on run s26's A0 database, ECO scripts as committed)
+.. list-table:: SCOAP figures of the spare pins (run s28)
    :header-rows: 1
 
    * - design
@@ -359,13 +362,11 @@ output net), and a ``[frozen]`` table that starts from the routed A0
 database and keeps ports, placement, base layers, clock tree, pins, pin
 order and outline.
 
-Trial results
--------------
+Sign-off results
+----------------
 
-We ran both steppings on run s26's routed A0 database (run folder h1).
-Note that this database has one delay cell more than the A0 that is
-signed off, so the A1 and C2 figures below are of the trial and must be
-taken again on the signed-off A0.
+Release 1.0 was signed off by ``make signoff RELEASE=1`` in run s28, a
+fresh clone, with the release bars on every configuration.
 
 .. list-table::
    :header-rows: 1
@@ -374,39 +375,32 @@ taken again on the signed-off A0.
      - A1
      - C2
    * - spare gates, change 1
-     - 1 (xor)
+     - 1 (xor), 4 nets
      - none
    * - spare gates, change 2
-     - 25 (4 ff, 9 gates, 12 repeater inverters)
+     - 25 (4 ff, 13 inv, 1 mux, 5 nand, 2 nor), 62 nets
      - 25, the same cells
-   * - ECO detailed route, DRC markers
-     - 0 after change 1, 0 after change 2
-     - 0
-   * - ECO ``check_antennas``
-     - 0 after change 1, 0 after change 2
-     - 0
-   * - layer comparison through Contact
-     - EQUAL, 10 layers
-     - EQUAL, 10 layers
-   * - planted fault (one Activ shape moved)
-     - 3 Activ differences found
-     - 3 Activ differences found
-   * - bench (lock, design, bench)
-     - PASS, 12 runs
-     - PASS, 12 runs
-   * - sign-off checks lock, design, bench, size, equiv, structure,
-       crossings, frozen and the timing group
-     - PASS, 16 checks; setup +0.089 ns, hold +0.057 ns
-     - PASS, 16 checks; setup +0.129 ns, hold +0.057 ns
-   * - rtl check alone
-     - PASS (74 s)
-     - PASS (79 s)
+   * - ECO detailed route, DRC markers; ``check_antennas``
+     - 0 and 0 after each change
+     - 0 and 0
+   * - layer comparison through Contact; planted fault
+     - EQUAL, 10 layers; 3 Activ differences found
+     - EQUAL, 10 layers; 3 Activ differences found
+   * - masks that differ from A0 (hand-off, every layer of the map)
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - sign-off, release bars
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup, slow; hold, fast (ns)
+     - +0.089; +0.057
+     - +0.115; +0.057
+   * - SCOAP, every used spare pin finite
+     - PASS
+     - PASS
 
-The remaining checks (coverage, mutants, gatesim, placement, macros,
-grid, routing, antenna, power, IR drop, DRC and LVS) were not run on
-either stepping in this trial, so neither stepping is signed off by it.
-
-The checks of the split were seen to fail on wrong inputs:
+The checks of the split were seen to fail on wrong inputs (trial on run
+s26's database):
 
 - The C2 bench on A0's RTL fails ``floor_seen`` (FLOOR_SEEN never set,
   14 errors) and passes ``changes``.

@@ -478,3 +478,33 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers; A0 and A1 SIGNOFF PASS
      - 1.08963e+06 (sign-off record, equal to run s24's)
      - s23_s25_tool_retry_mouth_buffers.rst
+   * - s27
+     - copy of run s26's folder brought to d14e96f, 35b2b80, then 320bc82; ``make gds THREADS=4`` (``18_hold``, final, GDS), then ``make signoff THREADS=4 RECORD=1``
+     - A0, A1, C2 sign-off with four groups of 3 threads; 18 passed, 2 failed (A1 coverage build, C2 rtl); A0 and A1 OPEN on the rtl rows
+     - +0.164 (A1 +0.089, C2 +0.115)
+     - 0
+     - +0.057 (fast; A1 and C2 the same)
+     - none
+     - 0 markers on A0, A1 and C2
+     - 1.08961e+06 (the hand-listed delay cell gone)
+     - s27_s29_release.rst
+   * - s29
+     - run s19h's folder with the sign-off configurations of 320bc82 (patience 3), ``signoff run`` on A0 and A1 side by side, 3 threads each
+     - sign-off of run s19h's database again: A0 29 passed, A1 30 passed, rtl open on both (4,986 s, 5,057 s)
+     - +0.099
+     - 0
+     - +0.063
+     - 1 marker after the first route (run s19h)
+     - 0 markers
+     - 1.0917e+06
+     - s27_s29_release.rst
+   * - s28
+     - fresh clone of d14e96f, ``make gds THREADS=4``; brought to 0d8e15c, ``make gds a1-eco c2-eco THREADS=4``; brought to c4b5aef (release 1.0), ``make signoff RELEASE=1``
+     - synthesis to GDS (2 h 26 min), A1 and C2, release sign-off of A0, A1 and C2, own checks, hand-off; 20 passed, 0 failed (32 min); SIGNOFF PASS on all three under the release bars
+     - +0.164 (A1 +0.089, C2 +0.115)
+     - 0
+     - +0.057 (fast; A1 and C2 the same)
+     - none
+     - 0 markers on A0, A1 and C2
+     - 1.08961e+06 (record compared)
+     - s27_s29_release.rst

@@ -8,118 +8,111 @@ the header's spill with two iterations, makes the body's convolution circular,
 exchanges the response and the body with the chip's shared FFT engine, and
 sends Y conj(H) / |H|^2 with an 8-bit CSI to the demapper. It is one flat
 level with 13 SRAMs, a 120 MHz core clock and a 50 MHz AHB-Lite register
-file.
+file. The base revision A0 carries spare cells. The A1 stepping adds both
+late changes of the specification in metal and via masks only, and the C2
+stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-The current flow's database (run s24) is signed off: `make signoff
-THREADS=6 ALLOW_OVERFLOW=1 RECORD=1` ended `signoff: 11 passed, 0 failed`,
-and the sign-off command gave **SIGNOFF PASS** on A0 (29 checks) and on the
-A1 stepping (30 checks). A0: setup +0.164 ns slow and hold +0.057 ns fast
-in every mode and corner, every slew, capacitance and fanout limit,
-routing, LVS, DRC (3,549 s), antennas, IR drop, equivalence, the rtl
-comparison, clocks, gate-level simulation and mutants. The A1 stepping
-(26 spares, 66 nets, no layer differences, the planted fault found) has
-setup +0.132 ns and hold +0.057 ns. The own checks pass: the floorplan
-check (mouths at most 28% filled), four-state, views and the shift
-through every chain. RTL is frozen (commit b1023ce) and the outline is
-fixed from the routed cell area of run d2.
-
-From a fresh clone, `make gds THREADS=4` and then `make signoff
-THREADS=6 RECORD=1` (run s26, `ALLOW_OVERFLOW` left at 0) built every stage
-database equal (md5) to run s24's in 2 h 15 min and signed off the same
-way in 78 minutes, with the same sign-off record. Still listed in `signoff/pending`: the cell count (1.8 times the
-plan's estimate) and the sign-off command's rtl comparison, which failed
-in the whole run and passed alone on run s19h's database again with
-signoff 1.6d (run s23), as `tool:` rows.
+Release 1.0 is signed off. From a fresh clone, `make signoff RELEASE=1`
+(run s28, at commit c4b5aef) ended `signoff: 20 passed, 0 failed`: the
+sign-off command gave **SIGNOFF PASS** under the release bars on A0 (30
+checks), A1 (31) and C2 (31), and every own check passed (the floorplan,
+four-state, scan shift and spare-cell SCOAP checks, the views and the
+hand-off with its read-back and both planted faults). Nothing stands in
+`signoff/pending`. How the run was made is in the release section below.
 
 ## Targets and measured results
 
+Figures are from run s28 (the release run, `make signoff RELEASE=1` at c4b5aef) unless the row names another run.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | bench `workload`, LANES 24 |
-| equalizer latency | at most 12 cycles | 10 | bench `workload` |
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 at sign-off | +0.164 ns at sign-off (A1 +0.132 ns); placed WNS -0.246 ns (ideal clocks, placement parasitics, run f1) | runs/s24, f1 |
-| placed bar for the trial netlist | WNS no worse than -0.42 ns | -0.246 ns | runs/f1 |
-| utilization, routed | 56% | 54.6% (run s24, floorplan check on final.odb; 54.7% in runs s14 to s19h) on the frozen core (sized for 55.9% from run d2's 1,115,720 um2) | runs/s24, s19h |
-| outline | 1.4:1 | frozen: core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um | runs/d2, t2 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35%, 112 um (routed) | runs/s24, s19h, s14 |
-| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; all chains shift in the routed netlist (983 cycles) | runs/s24, s19h, s19, `make signoff-scan` |
-| clock tree, slow / fast | setup and hold met | setup +0.06 ns slow, hold 0.00 ns slow and +0.01 ns fast, after the tree (placement parasitics) | runs/m4 |
-| SRAM clock lead | about 0.5 to 0.8 ns | 0.70 to 0.77 ns slow | runs/m4 |
-| global route | no overflow | none after the first route and at the global route stage's end (run s24); 1 marker after the first route in runs s9 to s19 | runs/s24, s19 |
-| static IR drop | 3% per rail | passes in the sign-off of runs s24, s19h, s19, s18 and s14; 0.11% in run s13, 0.10% VDD, 0.15% VSS in run s9 | runs/s24, s13, s9 |
-| setup and hold, every mode and corner | no violation | met on A0 and A1: setup +0.164 ns slow (A1 +0.132), hold +0.057 ns fast (run s24 sign-off); run s19h +0.099 and +0.063 ns; run s16 hold -0.004 ns fast, run s13 setup -0.478 ns, run s9 -2.884 ns | runs/s24, s19h, s16, s13, s9 |
-| DRC, LVS, antennas | clean | DRC, routing, LVS and antennas clean on A0 and A1 (runs s24, s19h, s19, s18); run s14: 1 Metal5 short at SB4's north edge and its LVS short (run s13: 3) | runs/s24, s19h, s14 |
-| cell count | about 32,000 | 56,892 after synthesis at LANES 24 | `make cells` |
+| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | s28, bench `workload`, LANES 24 |
+| equalizer latency | at most 12 cycles | 10 | s28, bench `workload` |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | A0 +0.164 ns, A1 +0.089 ns, C2 +0.115 ns | s28 |
+| hold, fast corner with OCV | slack >= 0 | A0 +0.057 ns, A1 +0.057 ns, C2 +0.057 ns | s28 |
+| setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 | s28 |
+| static IR drop | 3% per rail | A0 VDD 0.098%, VSS 0.108%; A1 VDD 0.098%, VSS 0.108%; C2 VDD 0.098%, VSS 0.108% | s28 |
+| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`) | s28 |
+| utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s28 |
+| outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s28 |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s28, floorplan check |
+| late changes | at most 30 spare gates each, metal and via masks only | change 1: 1 gate, change 2: 25 gates; every layer through Contact equal in A1 and C2, planted fault found | s28 |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s28, `make signoff-scan` |
+| DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s28 |
+| global route | no overflow | none after the first route and at the stage's end | s28 |
+| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s28, `make cells` |
 
-Figures from placement use ideal clocks and estimated wires. The bench
-figures come from RTL simulation with the kit's SRAM models.
+The bench figures come from RTL simulation with the kit's SRAM models.
+Power is the sign-off command's figure at the typical corner on the
+workload's activity.
 
-## What is closed and what is open
+## Release 1.0
 
-Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-the review table (`doc/design_review.rst`), the bit-exact reference model
-and its tests, the full RTL, the self-checking testbench (twelve runs, all
-passing under `signoff run ... --only lock,design,bench`; mutants 27 of 30
-and 19 of 20 in control logic; 99.4% of lines and 97.3% of branches
-covered), constraints for `func` and `shift`, the flow from synthesis to
-GDS with the floorplan check, the A1 stepping, and sign-off of run s24's
-database (A0 and A1 SIGNOFF PASS, every own check passing).
+Release 1.0 is the design, flow and sign-off of commit c4b5aef, whose
+`make signoff RELEASE=1` gave every figure above (run s28). It contains:
 
-How the layout closed:
+- A0, the base revision with 186 spare clusters, and the steppings A1
+  (change 1, then change 2) and C2 (change 2 alone), each change as its
+  own RTL patch, bench patch and ECO script in `eco/`. Change 1 takes 1
+  spare and change 2 takes 25. Both steppings change Metal1 to Metal5 and
+  Via1 to Via4 and no other mask.
+- The hand-off, built by `make handoff` into `build/handoff`, one folder a
+  revision: GDS, LEF, the netlist plain and with supply connections, SPEF
+  at the slow and fast corners, SDC for func and shift, Liberty for each
+  mode and corner, the stepping's ECO files and its mask-layer difference
+  with A0, and `SHA256SUMS` over all of them (49 files in run s28).
+  OpenROAD reads back the LEF and the supply netlist, OpenSTA the netlist
+  with the Liberty, SPEF and SDC, and Yosys each Liberty. The integration
+  notes (`doc/integration.rst`) describe them for the chip team.
+- The documents in `doc/`: specification, interface, review table,
+  implementation notes, revision A1 and integration notes.
 
-- routing: no net can cross a macro stack north to south, so every pin
-  channel opens only into the middle column. Mouth buffers, the router's
-  Metal5 over the macros, taller channels and moving stray repair buffers
-  out of them took the overflow after the tree from 7,228 (run r3) to 1
-  marker after the first route (runs s9 to s19), and the smaller mouth
-  buffers of the pass after the tree to none (run s24). Metal5 shorts at
-  SB4's north edge came out of the detailed routes of runs s12 to s14;
-  SB4 stands mirrored, so its north edge (1,195.04 um) carries its 348
-  signal pins. The shorts stages reroute the nets of the last shorts, the
-  last of them in an openroad session of its own (why that session
-  matters is not known); runs s18, s19, s19h and s24 end with no short.
-- timing after routing: with wire values fitted to sign-off's extraction
-  (run s12) the global route's repair sees the routed loads. The route
-  ECO (`ROUTE_ECO=1`, the default) buffers the drivers of nets over the
-  limits on the extracted routing, extracts again and repairs setup by
-  sizing and hold. The flow's own timing reads both corners in one
-  session and misjudges hold (-0.112 ns where sign-off read -0.004 ns on
-  run s16), so `18_hold` times the routed database again one corner and
-  mode a session, and puts a delay cell beside each endpoint under 0 ns
-  at the fast corner that has setup slack to spare, and beside each pin
-  listed by hand in `flow/hold_pins.txt`.
-- the east channel's mouth was 31% filled against the floorplan check's
-  30% in runs s14 to s19h (77 `sg13g2_buf_4` mouth buffers, 27% of it).
-  Holding every mouth empty (run s17) and spreading the mouth buffers
-  (runs s21, s22) broke timing or the global route and were taken out.
-  The pass after the clock tree now puts `sg13g2_buf_2` at the mouths,
-  since no mouth buffer had under 0.77 ns of setup slack or over 0.47 ns
-  of slew: the fullest mouth is 28% in run s24. The same buffer in both
-  passes (trial s25) congested the first route.
-- A1: its RTL and bench patches, ECO script, layer comparison and
-  sign-off configuration are in `eco/` and `signoff/harwich_sfn_a1.toml`.
-  On run s24's database the ECO takes 1 spare for change 1 and 25 for
-  change 2 (13 for the logic, 12 inverters that split its long wires), 66
-  nets; the layer comparison finds no difference and its planted fault.
+How run s28 was made: the folder was a fresh clone of d14e96f with an
+empty build, where `make gds THREADS=4` built synthesis to GDS (2 h 26 min).
+It was then moved forward with `git merge --ff-only` to 0d8e15c, where
+`make gds a1-eco c2-eco THREADS=4` reran the stages whose flow files had
+changed (`18_hold`, the final stage, the GDS) and built both steppings,
+and then to c4b5aef, which changed only the record and the pending list,
+where `make signoff RELEASE=1` found every stage current and ran the
+sign-off in 32 minutes. No database came from another folder, and every
+stage database has the md5 of the ordinary run s27's. So the run is a
+clean-checkout build of c4b5aef, but not one `make` invocation from a
+clone of that commit. The commits after c4b5aef change documents and the
+dating of the content stamps (503118b, which changes no result).
 
-Open, each with its figure in `signoff/pending`:
+Closed in this release: the per-change ECO scripts and the C2 stepping,
+the hand-off of every revision with read-back, the spare-cell SCOAP check,
+the corrected planned size, review case 6 (the IR store's fixed priority,
+and the corrected hold allowance of the FFT stream with its bench case),
+the explanation of the flow's global-route timing against sign-off
+(implementation notes), the hand-listed hold pin (taken out: the finder
+reads it at +0.064 ns), and the rtl comparison, which failed only in
+whole runs that shared the machine beyond its cores and passed in the
+release run (runs s27 to s29).
 
-- the cell count is 1.8 times the specification's estimate (the correlator
-  lanes and the equalizer are larger than planned);
-- the sign-off command's rtl comparison is not steady: in the whole run it
-  failed on runs s12, s13, s18, s19h and s23 (`ahb_hrdata[22]`, `[27]`,
-  `[30]` and 1,076 registers, after 2,600 to 3,500 s) and passed on runs
-  s19 (686 s), s24 (864 s) and s26 (848 s); run s23 was run s19h's database again, with
-  signoff 1.6d. Each failing whole run still on disk holds a second,
-  optimised reading of the RTL and reports 111 RTL registers without a
-  partner; the passing ones hold only the first reading. Alone on the
-  same databases (`make signoff-rtl`, `make a1-signoff-rtl`) it passed
-  every time (54 to 81 s). This stands as a `tool:` row for A0 and for
-  A1, with the alone run as the stand-in.
+Open and noticed, none in `signoff/pending`:
 
-The block is one level, so flat timing across a hierarchy does not apply.
+- `make signoff` must have the machine to itself: with other jobs beside
+  it, the rtl comparison failed in every configuration (run s27) where it
+  passed alone on the machine (run s28).
+- Timed with the kit's cell Liberty (revision 0.1.4) instead of the copy
+  that sign-off reads (0.1.3), the delivered views of A1 and C2 read
+  -0.137 ns and -0.111 ns of setup at the slow corner, and every revision
+  -0.003 to -0.005 ns of hold in shift at the fast corner (hand-off
+  read-back of run s28; the integration notes give the table). The flow's
+  own stages read the kit's revision, so they see the same (implementation
+  notes, "Global route timing against sign-off").
+- Not checked by the sign-off: the density rules and the kit's extra DRC
+  rules (the command leaves them out at this size), metal fill (the GDS has
+  none, so the chip's fill must cover the block), the inside of the SRAMs,
+  current density, glitch power, and capture with `scan_mode` at 1 and
+  `scan_en` at 0 as a timing mode.
+- The cell count is about 1.8 times the first estimate. The planned size
+  is corrected in the specification; nothing is cut or padded.
+- Four mutants survive the bench (27 of 30 and 19 of 20 in control logic,
+  above the bars), as before.
 
 ## Tools
 
@@ -134,28 +127,32 @@ package registries.
     make ci
 
 This runs the model tests, the four-state check, `signoff run
-signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan
-check, and ends with `ci: N passed, N failed`.
+signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement, `signoff run --early` on the placed database
+and the floorplan check, and ends with `ci: N passed, N failed`.
 
-Other targets: `make dplace` (flow to detailed placement), `make grt`, `make shorts`, `make route-eco` (the route ECO through `18_hold`),
-`make gds`, `make cells` (cells per unit), `make scan-shift` (shift through
-every chain of the stitched netlist), `make views` (hand-off views: LEF,
-netlists, SPEF, SDC, Liberty per mode and corner) and `make signoff` (the
-whole sign-off: the GDS first, then three groups side by side, each step's
-output in `build/signoff/steps`: the command on A0 and the rtl check alone
-(`make signoff-rtl`); the views and the own checks on the final database;
-the A1 stepping through `eco/eco.mk` with the command and its rtl check
-alone (`make a1-signoff-rtl`)). `LANES`, `THREADS`,
-`ALLOW_OVERFLOW` (1 lets a congested global route go on, for a first pass),
-`ROUTE_ECO` (1, the default, puts the route ECO stages, `make route-eco`, before the final stage),
-`GRT_MAX_WIRE_UM` (splits longer wires in the global route stage's repair; empty by default),
-`HOLD_MARGIN` and `HOLD_SETUP_FLOOR` (0 and 0.5 ns: `18_hold` delays fast-corner endpoints below the
-first whose slow-corner setup slack is above the second)
-and `RECORD` (1 has the sign-off command write its main figures to
-`runs/signoff.csv`, which is then committed) are make variables. The current flow's global route leaves no overflow (runs s24, s26), so
-`make signoff` needs no `ALLOW_OVERFLOW`; with overflow left, `make signoff
-ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
+## Make targets
+
+| target | does |
+|---|---|
+| `make gds` | the flow from synthesis to the A0 GDS, one database a stage in `build/harwich_sfn` |
+| `make a1-eco`, `make c2-eco` | the steppings' ECO scripts on the routed A0 database, with their GDS |
+| `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups side by side, a quarter of the machine's cores each (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps` |
+| `make signoff RELEASE=1` | the same under the release bars (`--release` on every configuration: nothing open, the record compared) |
+| `make handoff` | the hand-off of A0, A1 and C2 in `build/handoff`, every view read back, with the mask-layer differences and `SHA256SUMS` |
+| `make views` | A0's views (LEF, netlists, SPEF, SDC, Liberty per mode and corner) |
+| `make spare-scoap` | SCOAP figures of the spare pins (A0's spare flops, the spares that A1 and C2 use) |
+| `make cells` | cells per unit of the synthesized netlist |
+| `make scan-shift`, `make signoff-scan` | a shift through every chain of the stitched or the routed netlist |
+
+Make variables: `LANES`, `THREADS` (the flow's, 4 by default; runs repeat
+exactly at a fixed count), `SIGNOFF_JOBS` (each group's threads in `make
+signoff`), `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
+first pass), `ROUTE_ECO` (1, the default, puts the route ECO stages before
+the final stage), `GRT_MAX_WIRE_UM`, `HOLD_MARGIN` and `HOLD_SETUP_FLOOR`
+(`18_hold` delays fast-corner endpoints below the first whose slow-corner
+setup slack is above the second), `RECORD` (1 writes the main figures to
+`runs/signoff.csv`, which is then committed) and `RELEASE`.
 
 ## Layout of the repository
 
@@ -164,10 +161,10 @@ ALLOW_OVERFLOW=1` is the way to reach a GDS and every sign-off figure.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact Python reference model |
-| `tests/` | model tests, own-check benches, `cases/` (vectors generated by `scripts/gen_cases.py`) |
+| `tests/` | model and script tests, own-check benches, `cases/` (vectors generated by `scripts/gen_cases.py` and `scripts/gen_cases_a1.py`) |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | synthesis and OpenROAD stages, floorplan check |
-| `signoff/` | sign-off configurations (A0, A1), locked limits, pending list |
-| `eco/` | A1 stepping: RTL and bench patches, ECO script, layer comparison, make targets |
-| `doc/` | specification, interface, review table, implementation notes |
+| `flow/` | synthesis and OpenROAD stages, floorplan check, views and hand-off, SCOAP rules |
+| `signoff/` | sign-off configurations (A0, A1, C2), locked limits, pending list |
+| `eco/` | the late changes: one RTL patch, bench patch and ECO script each, layer comparisons, make targets |
+| `doc/` | specification, interface, review table, implementation notes, revision A1, integration notes |
 | `runs/` | run table and records |
