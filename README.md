@@ -14,13 +14,14 @@ stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-Release 1.0 is signed off. From a fresh clone, `make signoff RELEASE=1`
-(run s28, at commit c4b5aef) ended `signoff: 20 passed, 0 failed`: the
-sign-off command gave **SIGNOFF PASS** under the release bars on A0 (30
-checks), A1 (31) and C2 (31), and every own check passed (the floorplan,
-four-state, scan shift and spare-cell SCOAP checks, the views and the
-hand-off with its read-back and both planted faults). Nothing stands in
-`signoff/pending`. How the run was made is in the release section below.
+Release 1.0 is signed off. In a fresh clone, built up to commit c4b5aef in
+steps (see the release section), `make signoff RELEASE=1` (run s28) ended
+`signoff: 20 passed, 0 failed`: the sign-off command gave **SIGNOFF PASS**
+under the release bars on A0 (30 checks), A1 (31) and C2 (31), and every
+own check passed (the floorplan, four-state, scan shift and spare-cell
+SCOAP checks, the views and the hand-off with its read-back and both
+planted faults). Nothing stands in `signoff/pending`. How the run was made
+is in the release section below.
 
 ## Targets and measured results
 
@@ -34,7 +35,7 @@ Figures are from run s28 (the release run, `make signoff RELEASE=1` at c4b5aef) 
 | hold, fast corner with OCV | slack >= 0 | A0 +0.057 ns, A1 +0.057 ns, C2 +0.057 ns | s28 |
 | setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 | s28 |
 | static IR drop | 3% per rail | A0 VDD 0.098%, VSS 0.108%; A1 VDD 0.098%, VSS 0.108%; C2 VDD 0.098%, VSS 0.108% | s28 |
-| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`) | s28 |
+| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`; an estimate, from the typical corner alone and activity without glitches) | s28 |
 | utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s28 |
 | outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s28 |
 | spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s28, floorplan check |
