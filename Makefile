@@ -139,12 +139,15 @@ $(eval $(call route_stage,16_shorts,$(B)/15_eco.odb,flow/shorts_eco.tcl,SHORTS=f
 # 17_shorts reroutes the shorts that 16_shorts left once more, in an openroad session of its own
 # (flow/shorts_session.tcl).
 $(eval $(call route_stage,17_shorts,$(B)/16_shorts.odb,flow/shorts_session.tcl))
-# 18_hold puts a delay cell beside each load pin of flow/hold_pins.txt and each pin that the fast
-# corner's own timing finds below HOLD_MARGIN (flow/hold_pins.tcl, flow/hold_find.tcl).
-HOLD_MARGIN      ?= 0.0
+# 18_hold puts a delay cell beside each load pin of flow/hold_pins.txt and each endpoint that any reading
+# of flow/readings.py finds below HOLD_MARGIN, and fails when its result reads below 0 ns in any reading
+# (flow/hold_pins.tcl). The margin of 0.02 ns is kept on the worse reading, since a stepping's metal
+# changes reroute nets beside the block's input paths (A1 moved the worst shift hold by 0.002 ns in run
+# s28) and sign-off reads about 0.05 ns more than the kit's Liberty on the same paths.
+HOLD_MARGIN      ?= 0.02
 HOLD_SETUP_FLOOR ?= 0.5
 export HOLD_MARGIN HOLD_SETUP_FLOOR
-HOLD_INPUTS = flow/hold_pins.txt flow/hold_find.tcl flow/views.tcl
+HOLD_INPUTS = flow/hold_pins.txt flow/reading.tcl flow/readings.py flow/views.tcl
 $(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum $(HOLD_INPUTS)) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR)))
 FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/18_hold.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))

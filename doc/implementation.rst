@@ -381,23 +381,22 @@ destroyed), a detailed route and an antenna round:
   the round only when it leaves fewer markers.
 - ``18_hold``: one ``sg13g2_dlygate4sd1_1`` beside each load pin listed in
   ``flow/hold_pins.txt`` (with the run that showed its miss) and beside
-  each endpoint that the fast corner's own timing finds below
-  ``HOLD_MARGIN`` (0 ns) in func or shift, when its slow-corner setup
-  slack stays above ``HOLD_SETUP_FLOOR`` (0.5 ns) in both modes; only the
-  new cells legalized, guides from an incremental global route and a
-  detailed route with no wire destroyed (``flow/hold_pins.tcl``). Each
-  corner and mode is timed in an openroad session of its own
-  (``flow/hold_find.tcl``) on an extraction written by ``views.tcl``, and
-  ``reports/hold_pins.rpt`` lists each pin found with its figures. The
-  final stage's own report put run s16's last hold miss at -0.112 ns
-  where sign-off read -0.004 ns; on the corner's own extraction the flow
-  read -0.053 ns there (setup +1.299 ns, as sign-off) and -0.013 ns on
-  run s18, which sign-off passed at +0.028 ns. The fast reading is so
-  about 0.045 ns below sign-off's (the Liberty revision, see Global route
-  timing against sign-off), and a margin of 0 leaves sign-off that much.
-  The session fails when more than 5,000 drivers lack parasitics (run
-  s16's routed database leaves 1,535: unread SRAM outputs and ports, spare
-  cells); an extraction holding one net made it fail with 70,316.
+  each endpoint that any reading of ``flow/readings.py`` finds below
+  ``HOLD_MARGIN`` (0.02 ns), when its slow-corner setup slack stays above
+  ``HOLD_SETUP_FLOOR`` (0.5 ns) in every reading; only the new cells
+  legalized, guides from an incremental global route and a detailed route
+  with no wire destroyed (``flow/hold_pins.tcl``). The readings are those
+  of "Two Liberty readings" below, and the stage fails when its result
+  reads below 0 ns in any of them. ``reports/hold_pins.rpt`` lists each
+  pin found with its figures, and ``reports/hold_before`` and
+  ``reports/hold_after`` hold the tables. Until release 1.0 the finder
+  read the kit's Liberty with the constraints' SDC alone, with a margin of
+  0. The final stage's own report put run s16's last hold miss at -0.112
+  ns where sign-off read -0.004 ns; on the corner's own extraction the
+  flow read -0.053 ns there. A reading fails when more than 5,000 drivers
+  lack parasitics (run s16's routed database leaves 1,535: unread SRAM
+  outputs and ports, spare cells); an extraction holding one net made the
+  finder of that time fail with 70,316.
 
 On run s14's ECO result ``16_shorts`` took 2 markers to 1: ``net11805``
 (the net of hold buffer ``hold11814``) with ``u_tail_canceller.result[36]``,
@@ -676,6 +675,160 @@ repair's reroute takes the detour. The net lengths in the table are the
 global router's own report inside the scratch run. Read back from the
 guides stored in a database, it reported some nets longer (``net9848``:
 3,578 against 2,095 um), so those figures are not used.
+
+Two Liberty readings
+--------------------
+
+The flow's stages read the kit's own cell Liberty (revision 0.1.4), and
+sign-off reads the copy in the OpenROAD flow installation (revision 0.1.3).
+Their delay tables are equal, but 0.1.4 gives each input pin a
+capacitance range, so a late path sees the top of the range and an early
+path the bottom. Release 1.0 was closed in sign-off's reading. Its hand-off
+read-back, which times the delivered netlist, SPEF and SDC with the kit's
+Liberty as a chip team would, found a setup miss on each stepping and a
+hold miss on every revision.
+
+We timed run s28's final databases both ways, one session per corner,
+mode and Liberty, on sign-off's own extraction and on the hand-off's.
+Both extractions gave the same slacks to the picosecond. Sign-off's
+reading reproduces the sign-off figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup, slow, func, 0.1.3
+     - setup, 0.1.4
+     - endpoints below 0, TNS (0.1.4)
+     - hold, fast, shift, 0.1.3
+     - hold, 0.1.4, constraints
+     - hold, 0.1.4, delivered SDC
+   * - A0
+     - +0.164
+     - +0.027
+     - none
+     - +0.057
+     - +0.006
+     - -0.003
+   * - A1
+     - +0.089
+     - -0.137
+     - 1, -0.137
+     - +0.057
+     - +0.006
+     - -0.005
+   * - C2
+     - +0.115
+     - -0.111
+     - 1, -0.111
+     - +0.057
+     - +0.012
+     - -0.005
+
+Setup
+~~~~~
+
+Both steppings fail at one endpoint, ``u_equalizer.s5_recip_digits[10]_reg/D``,
+on a path from ``u_equalizer.floor_hit_reg``. Change 2 takes
+``u_equalizer.floor_hit`` into its hit NAND (``spare_074_nand``), 475 um
+from the flop. The repeater rule of the ECO scripts put the first inverter
+of its pair (``spare_078_inv``) in the middle of that span, so the flop's
+own output net gained about 240 um of wire:
+
+.. code-block:: text
+
+   A0, 0.1.4 (probe on run s28's final.odb)
+        2    0.014    0.114    0.369    4.086 ^ u_equalizer.floor_hit_reg/Q (sg13g2_sdfrbpq_1)
+        5    0.046    0.300    0.338    4.425 ^ _074011_/X (sg13g2_buf_1)
+                                        0.206   slack (MET)
+   A1, 0.1.4
+        3    0.066    0.426    0.615    4.332 ^ u_equalizer.floor_hit_reg/Q (sg13g2_sdfrbpq_1)
+        5    0.046    0.301    0.434    4.767 ^ _074011_/X (sg13g2_buf_1)
+                                       -0.137   slack (VIOLATED)
+
+The path loses 0.342 ns to the tap in either reading (0.066 pF in A1,
+0.062 pF in C2). In A0 it reads +0.431 ns in sign-off's reading, so it is
+not A0's worst, and the 0.075 ns between A0's +0.164 ns (at
+``u_corr_bank.root_x_i[5]_reg``) and A1's +0.089 ns compares two different
+paths. With 0.1.4 the same path starts from +0.206 ns, and the tap takes
+it below 0.
+
+The Liberty revision costs this path 0.225 ns. The arrival grows by 0.233
+ns (the launch clock by 0.038 ns, the 21 data stages by 0.195 ns on 2 to 3%
+more load) and the required time by 0.007 ns (the capture clock 0.041 ns
+earlier, and 0.050 ns more clock reconvergence pessimism). The late launch
+clock reads the top of each pin's range and the early capture clock the
+bottom, so the gap grows with the part of the tree that the two do not
+share. A0's worst loses 0.137 ns the same way.
+
+Hold
+~~~~
+
+The one endpoint below 0 ns is the head of scan chain 6,
+``u_eq_store.g_bank[3].u_sram.dout[51]_reg/SCD``, fed from ``scan_in[6]``
+(minimum input delay 0) through ``scan_in_gate_6``, an ``sg13g2_and2_1``
+driving 0.133 pF to the far side of EQ bank 3. The capture clock arrives
+0.39 ns after the register that the port delays count from.
+
+The ``18_hold`` finder of release 1.0 passed it. Its extraction and scale
+were sign-off's, it read the kit's revision (the worse one), and it timed
+shift as well as func. It read the SDC from the constraints after the fast
+corner's extraction, so the port delays counted from the register nearest
+the mean arrival at the fast corner, and the endpoint read +0.006 ns
+against its margin of 0. The delivered SDC is written from the slow
+corner's extraction, and its register (``u_fft_link.capture_data[2]_reg``)
+arrives 0.011 ns earlier at the fast corner:
+
+.. code-block:: text
+
+   A1, fast, shift, 0.1.4 (probe on run s28's final.odb)
+   delivered SDC   1.401   1.401   clock network delay (propagated)
+                                   -0.005   slack (VIOLATED)
+   constraints     1.412   1.412   clock network delay (propagated)
+                                    0.006   slack (MET)
+
+``15_eco`` had repaired hold to a margin of 0.05 ns in its own session,
+which reads both corners and the SDC ahead of the extraction. We did not
+probe how it read this endpoint.
+
+Stages that judge both readings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/readings.py`` times a routed database in every reading, each in an
+openroad session of its own (``flow/reading.tcl``): both corners, both
+modes, both Liberty revisions, and at the fast corner the SDC from the
+constraints and as delivered. It extracts each corner with the hand-off's
+script (sign-off's scales), writes a table of the worst slacks and TNS and
+the endpoints below a margin, and with ``--check`` fails on any negative
+slack. It takes about 2 minutes at 8 threads on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - judges on
+   * - ``18_hold``
+     - every reading: a delay cell for each endpoint below ``HOLD_MARGIN``
+       (0.02 ns) in any of them whose setup stays above 0.5 ns in all, and
+       the stage fails when its result reads below 0 in any reading
+   * - ``change1_eco.py``, ``change2_eco.py``
+     - before the change, the setup slack of each tapped driver at the slow
+       corner in both revisions; after routing, every reading, and the
+       script fails on a negative slack
+   * - ``make handoff``
+     - the chip team's reading (kit Liberty, delivered views), failing on a
+       negative slack (the read-back)
+   * - ``14_eco``, ``15_eco``
+     - unchanged: the kit's revision alone, both corners in one session.
+       It was the worse reading in every probe above, and ``18_hold``
+       judges their result
+
+The ECO scripts' repeaters changed with it (revision A1 notes, Layout).
+A new input on a net whose setup slack is below 0.5 ns in either revision
+gets its first inverter beside the driver. The inverters of a long
+connection are placed singly at equal steps instead of in pairs, each
+within 250 um of the one before, and an antenna violation fails the
+script.
 
 Checks
 ------

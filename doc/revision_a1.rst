@@ -148,21 +148,34 @@ The scripts find their targets by query:
   Spare flops keep their clock, scan enable and place in their chain; their
   reset pin moves from the tie-high to the nearest net of their domain's
   reset tree that has fewer than eight loads.
-- A new gate input more than 300 um from its driver is fed through pairs
-  of spare inverters at equal steps along the span, so that no piece is
-  longer than about 300 um. A synchronizer's first stage keeps its direct
-  connection. Run s6's A1, which had no such pairs, left
-  ``u_equalizer.floor_hit`` 1.45 mm long into its NAND, with a Metal3
-  antenna ratio of 232.75 against 200, and a metal-only change can add no
-  diode. With a limit of 500 um, run s8's A1 still left ``floor_hit``
-  (479 um from its driver) at 225.27.
+- A new gate input more than 300 um from its driver is fed through an
+  even number of spare inverters, two for every 300 um of span beyond the
+  first, each placed singly at an equal step along the span and within
+  250 um of the one before it (the last also within 250 um of the gate).
+  A synchronizer's first stage keeps its direct connection. Run s6's A1,
+  which had no repeaters, left ``u_equalizer.floor_hit`` 1.45 mm long into
+  its NAND, with a Metal3 antenna ratio of 232.75 against 200, and a
+  metal-only change can add no diode. With a limit of 500 um, run s8's A1
+  still left ``floor_hit`` (479 um from its driver) at 225.27. Until
+  release 1.0 the inverters went in pairs, the second beside the first, so
+  every other inverter drove about 290 um. In run s30 the nearest free
+  inverter to one step lay 211 um off it, and its input reached 218.34
+  against 200, hence the 250 um reach.
+- A new input on a net whose setup slack at the slow corner is below
+  0.5 ns, in the kit's cell Liberty or in sign-off's, gets its first
+  inverter beside the driver. Before its edits a script times the tapped
+  drivers of its input database (``flow/readings.py``, slow corner, both
+  modes and both Liberty revisions).
+- After routing, each script times its output in every reading of
+  ``flow/readings.py`` (both corners, both modes, both Liberty revisions,
+  the delivered SDC) and fails on a negative setup or hold slack.
 
 Each script runs ``global_route -start_incremental`` before its edits,
 destroys the wires of the nets that it touched, and then runs
 ``global_route -end_incremental`` and ``detailed_route``, so that its
-output is a routed database. A DRC marker of that route is an error.
-Antenna violations are only reported (``change1_antennas.rpt``,
-``change2_antennas.rpt``), because a diode is a new cell.
+output is a routed database. A DRC marker of that route is an error, and
+so is an antenna violation (``change1_antennas.rpt``,
+``change2_antennas.rpt``), because a diode would be a new cell.
 
 Spare gates
 -----------

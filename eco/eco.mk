@@ -17,7 +17,7 @@ C2_CONFIG = signoff/harwich_sfn_c2.toml
 C2_RTL    = $(patsubst rtl/%,$(C2)/rtl/%,$(RTL_FILES))
 C2_PATCHES = eco/change2.patch eco/change2_bench.patch
 
-ECO_COMMON = eco/eco_common.py flow/corners.tcl
+ECO_COMMON = eco/eco_common.py flow/corners.tcl flow/readings.py flow/reading.tcl flow/views.tcl
 A0_SOURCES = $(wildcard rtl/*.sv) tb/harwich_sfn_tb.sv
 
 # PATCHED COPIES

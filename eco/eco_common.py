@@ -1,6 +1,7 @@
 import math
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -159,15 +160,19 @@ def free(inst):
     return True
 
 
-def take(kind, points, domain=None):
+def take(kind, points, domain=None, within=()):
     target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     choices = [inst for inst in spares.get(kind, []) if free(inst)]
     if domain is not None:
         # a flop whose output is a chain end drives a scan port and cannot start a synchronizer
         choices = [inst for inst in choices if clock_port(inst.findITerm("CLK")) == domain
                    and not inst.findITerm("Q").getNet().getBTerms()]
+    # within: (point, reach) pairs that the spare must lie within
+    for point, reach in within:
+        choices = [inst for inst in choices if distance(centre(inst), point) <= reach]
     if not choices:
-        fail(f"no free spare {kind}" + (f" on {domain}" if domain else ""))
+        fail(f"no free spare {kind}" + (f" on {domain}" if domain else "")
+             + "".join(f" within {reach:.0f} um of {point[0]:.0f}, {point[1]:.0f}" for point, reach in within))
     inst = min(choices, key=lambda candidate: distance(centre(candidate), target))
     used.add(inst.getName())
     return inst
@@ -216,39 +221,114 @@ def begin():
         inst.setDoNotTouch(False)
 
 
+# READINGS
+# flow/readings.py times a routed database at both corners, in both modes and with both revisions of the
+# cell Liberty (the kit's, which a chip team reads, and sign-off's), each in a session of its own.
+threads = os.environ.get("THREADS", "4")
+
+
+def readings(database, name, options):
+    log = f"{reports}/{label}_{name}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(["python3", os.path.join(flow_dir, "readings.py"), database,
+                                 "--out", f"{reports}/{label}_{name}", "--threads", threads] + options,
+                                stdin=subprocess.DEVNULL, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read()
+    print(text, end="")
+    return result.returncode == 0
+
+
 # LONG CONNECTIONS
-# A new gate input more than 300 um from its driver is fed through pairs of spare inverters, placed at
-# equal steps along the span so that no piece is longer than about 300 um. Run s6's ECO left
-# u_equalizer.floor_hit 1.45 mm long into its NAND, and its Metal3 reached an antenna ratio of 232.75
-# against 200; on run s8's database the same input, 479 um from its driver, still reached 225.27. A
-# metal-only change can add no diode. A synchronizer's first stage keeps its direct connection, since the
+# A new gate input more than 300 um from its driver is fed through an even number of spare inverters,
+# two for every 300 um of span beyond the first, each placed at an equal step along the span. Run s6's
+# ECO left u_equalizer.floor_hit 1.45 mm long into its NAND, and its Metal3 reached an antenna ratio of
+# 232.75 against 200; on run s8's database the same input, 479 um from its driver, still reached 225.27.
+# A metal-only change can add no diode. A synchronizer's first stage keeps its direct connection, since the
 # crossing check wants one register's output there.
+# Until release 1.0 the inverters went in pairs, the second beside the first, so every other inverter
+# drove a few microns and the next about 290 um: on u_equalizer.floor_hit_take the pairs' second
+# inverters took 0.66 to 0.72 ns on 0.13 pF, and the path to the sticky FLOOR_SEEN flop read +0.101 ns
+# with the kit's Liberty (run s28) and -0.104 ns when its route came out 0.011 pF longer (run s30).
 repeat_length = 300.0
+
+# The nearest free inverter can lie far from its step: on run s30's A0 one lay 211 um off, its input
+# wire ran 353 um, and its Metal3 reached an antenna ratio of 218.34 against 200. Each inverter must lie
+# within 250 um of the one before it (or of the driver), and the last one within 250 um of the gate too.
+hop_length = 250.0
+
+# CRITICAL DRIVERS
+# A new input on a net whose setup slack at the slow corner is below 0.5 ns, in the kit's cell Liberty or
+# in sign-off's, gets its first inverter beside the driver, so that the net itself gains a short stub and
+# one inverter input. In release 1.0, change 2 hung 0.05 pF of wire on u_equalizer.floor_hit_reg/Q (an
+# sg13g2_sdfrbpq_1), which took the path to s5_recip_digits[10] from +0.206 to -0.137 ns with the kit's
+# Liberty (run s28).
+tap_slack = 0.5
+
+
+def critical_nets(candidates):
+    pins = {}
+    for net in candidates:
+        source_pin = driver(net)
+        pins[f"{source_pin.getInst().getName()}/{source_pin.getMTerm().getName()}"] = net.getName()
+    if not pins:
+        return {}
+    os.makedirs(reports, exist_ok=True)
+    pin_file = f"{reports}/{label}_tap_pins.txt"
+    with open(pin_file, "w") as handle:
+        handle.write("\n".join(sorted(pins)) + "\n")
+    if not readings(source, "taps", ["--corners", "slow", "--pins", pin_file, "--list-max", "0", "--list-min", "0"]):
+        fail("the readings of the tapped nets failed")
+    slacks = {}
+    with open(f"{reports}/{label}_taps/pins.txt") as handle:
+        for line in handle:
+            name, slack = line.split()
+            slacks[pins[name]] = float(slack)
+    if set(slacks) != set(pins.values()):
+        fail(f"no slack for {sorted(set(pins.values()) - set(slacks))}")
+    for name, slack in sorted(slacks.items()):
+        print(f"{label}: tapped net {name}, setup slack {slack:.3f} ns at the slow corner")
+    return {name: slack for name, slack in slacks.items() if slack < tap_slack}
 
 
 def add_repeaters(change, keep_direct=()):
+    taps = []
     for inst, pin, net in list(joined):
         source_pin = driver(net)
         if not spare_pattern.match(inst.getName()) or pin in ("RESET_B", "CLK") or source_pin is None:
             continue
         if inst in keep_direct or is_tie(net) or iterm_net(inst, pin) != net:
             continue
-        start = pin_point(source_pin)
+        taps.append((inst, pin, net))
+    existing = [net for _, _, net in taps if not spare_pattern.match(driver(net).getInst().getName())]
+    critical = critical_nets(existing) if routed else {}
+
+    for inst, pin, net in taps:
+        start = pin_point(driver(net))
         end = centre(inst)
         span = distance(start, end)
         pieces = math.ceil(span / repeat_length)
+        if net.getName() in critical:
+            count = 2 * pieces
+            points = [start] + [(start[0] + (end[0] - start[0]) * step / count,
+                                 start[1] + (end[1] - start[1]) * step / count) for step in range(1, count)]
+            reason = f"first beside the driver, {critical[net.getName()]:.3f} ns"
+        else:
+            count = 2 * (pieces - 1)
+            points = [(start[0] + (end[0] - start[0]) * step / (count + 1),
+                       start[1] + (end[1] - start[1]) * step / (count + 1)) for step in range(1, count + 1)]
+            reason = ""
         feed = net
-        for step in range(1, pieces):
-            point = (start[0] + (end[0] - start[0]) * step / pieces, start[1] + (end[1] - start[1]) * step / pieces)
-            first = take("inv", [point])
-            second = take("inv", [centre(first)])
-            inverted = output_net(first, "Y", f"{net.getName()}_{inst.getName()}_n{step}")
-            connect(first, "A", feed)
-            feed = output_net(second, "Y", f"{net.getName()}_{inst.getName()}_{step}")
-            connect(second, "A", inverted)
-            edits.append((first, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}, {span:.0f} um", [point]))
-            edits.append((second, f"{change}: repeater {step} of {pieces - 1} for {net.getName()}", [centre(first)]))
-        if pieces > 1:
+        previous = start
+        for step, point in enumerate(points, 1):
+            reach = [(previous, hop_length)] + ([(end, hop_length)] if step == len(points) else [])
+            repeater = take("inv", [point], within=reach)
+            previous = centre(repeater)
+            connect(repeater, "A", feed)
+            feed = output_net(repeater, "Y", f"{net.getName()}_{inst.getName()}_r{step}")
+            role = f"{change}: repeater {step} of {count} for {net.getName()}, {span:.0f} um"
+            edits.append((repeater, role + (f", {reason}" if step == 1 and reason else ""), [point]))
+        if feed is not net:
             connect(inst, pin, feed)
 
 
@@ -300,12 +380,18 @@ def finish():
         if markers:
             fail(f"detailed route left {markers} DRC markers (see {reports}/{label}_drc.rpt)")
 
-        # A diode would be a new cell, so antenna violations are reported and left to sign-off.
+        # A diode would be a new cell, so an antenna violation is an error here.
         antennas = design.evalTclString(f"check_antennas -report_file {reports}/{label}_antennas.rpt")
         print(f"{label}: check_antennas: {antennas} violations")
+        if antennas != "0":
+            fail(f"{antennas} antenna violations (see {reports}/{label}_antennas.rpt)")
     else:
         print(f"{label}: logic part only (ECO_LOGIC_ONLY=1); no routing was changed")
 
     design.writeDb(output)
     tcl(f"write_def {stem}.def")
     tcl(f"write_verilog {stem}.v")
+
+    # The result must keep a setup and hold slack of at least 0 in every reading.
+    if routed and not readings(output, "readings", ["--check"]):
+        fail(f"{output} has a negative slack in a reading (see {reports}/{label}_readings/readings.rpt)")

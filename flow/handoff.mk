@@ -99,6 +99,7 @@ $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval $(call mask_diff,$(stepping))))
 # netlist with supplies go to OpenROAD, the netlist with each mode's SDC and each corner's SPEF to
 # OpenSTA, and each timing model to Yosys. A warning fails the read as an error does, since OpenSTA
 # only warns of SPEF nets and SDC objects that it can't find.
+# The timing read fails on a negative setup or hold slack, and SHA256SUMS ends with each read's worst slacks.
 define read_back
 	@rm -f $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(@D)
@@ -151,6 +152,13 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(foreach revision,$(HANDOFF_REVISIONS),
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS.part
 	@mv $@.part $@
 	@echo "handoff: $(words $(HANDOFF_FILES)) files of $(words $(HANDOFF_REVISIONS)) revisions in $@"
+	@echo "handoff: worst slacks of the read-back, kit cell Liberty (ns)"
+	@for revision in $(HANDOFF_REVISIONS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	   log=$(HANDOFF_LOGS)/$$revision/timing_$${mode}_$$corner.log; \
+	   printf 'handoff: %-16s %-5s %-4s setup %8s  hold %8s\n' $$revision $$mode $$corner \
+	     "$$(sed -n 's/^handoff: worst max slack \(.*\) ns$$/\1/p' $$log)" \
+	     "$$(sed -n 's/^handoff: worst min slack \(.*\) ns$$/\1/p' $$log)"; \
+	done; done; done
 
 handoff: $(HANDOFF)/SHA256SUMS
 

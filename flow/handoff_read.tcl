@@ -156,15 +156,25 @@ switch $::env(READ) {
     }
 
     # PATHS
+    # This is the chip team's reading of the delivered views, with the kit's cell Liberty: a negative setup
+    # or hold slack fails the read.
     report_checks -path_delay min_max -digits 3
+    set negative {}
     foreach limit {max min} {
       set slack [sta::worst_slack_cmd $limit]
       if {abs($slack) > 1e6} {
         error "no constrained $limit path"
       }
-      puts "handoff: worst $limit slack [format %.3f [sta::time_sta_ui $slack]] ns"
+      set slack [format %.3f [sta::time_sta_ui $slack]]
+      puts "handoff: worst $limit slack $slack ns"
+      if {$slack < 0} {
+        lappend negative "[dict get {max setup min hold} $limit] $slack ns"
+      }
     }
     puts "handoff: $unannotated unannotated drivers, none with a load, from [file tail $::env(SPEF)]"
+    if {[llength $negative] > 0} {
+      error "[file tail $::env(SDC)] at the $corner corner: [join $negative {, }]"
+    }
   }
 
   default {
