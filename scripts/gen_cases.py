@@ -9,7 +9,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from harwich_model import FRAME_LEN, config_fields, config_word, process_stream  # noqa: E402
+from harwich_model import FRAME_LEN, HEADER_LEN, config_fields, config_word, process_stream  # noqa: E402
 from transmitter import PATH_GAIN, Channel, evm_db, qpsk, receive  # noqa: E402
 
 COMMAND = "python3 scripts/gen_cases.py"
@@ -35,6 +35,12 @@ SATURATION_TX2 = Channel({1: polar(2000, 225), 9: polar(1000, 30), 250: polar(10
 
 FLOOR_TX1 = Channel({0: polar(PATH_GAIN, 10), 33: polar(PATH_GAIN, 190)})
 FLOOR_TX2 = Channel({12: polar(300, 100)})
+
+# A header held at full scale, as a front end that has lost its gain control delivers it, drives every
+# tap of both transmitters into the 16-bit clamp (I and Q of opposite signs, swapped in frame 1). The
+# rebuilt responses and spills then pass the 13-bit clamp of the canceller lanes in both directions, the
+# combined response saturates, and the boxcar response has near-nulls where Z leaves 13 bits.
+CLAMP_HEADERS = {0: (2047, -2048), 1: (-2048, 2047)}
 
 CASES = {
     "workload": dict(
@@ -69,6 +75,9 @@ CASES = {
     "oneiter": dict(
         frames=3, seed=15, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
         configs=[config_word(0x0010, 12, 1, 1)] * 3),
+    "clamp": dict(
+        frames=3, seed=18, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2, headers=CLAMP_HEADERS,
+        configs=[config_word(0x0000, 12, 0, 0)] * 3),
 }
 
 
@@ -77,6 +86,8 @@ def build(name):
     rng = np.random.default_rng(case["seed"])
     symbols = qpsk(rng, case["frames"])
     samples, clipped = receive(symbols, case["configs"], case["tx1"], case["tx2"], case["noise"], rng)
+    for frame, level in case.get("headers", {}).items():
+        samples[frame * FRAME_LEN:frame * FRAME_LEN + HEADER_LEN] = level
     return symbols, samples, clipped
 
 

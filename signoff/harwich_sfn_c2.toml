@@ -91,5 +91,13 @@ scheme = "qualified"
 from = ["u_cdc_bridge.status_bundle"]
 reason = "status snapshot, held from its request toggle until the acknowledge returns; hclk loads it when the synchronized request changes"
 
+# SECOND BENCH
+# The main bench holds twelve runs. These runs reach the clamps, a front end that runs ahead of the
+# schedule and the bridge's settling after an AHB reset.
+[[extra_bench]]
+top = "harwich_sfn_tb"
+files = ["build/harwich_sfn_c2/tb/harwich_sfn_tb.sv"]
+plusargs = ["+test=clamp", "+test=burst"]
+
 [power]
 workload = "test=workload"

@@ -12,6 +12,8 @@ module harwich_sfn_tb;
   localparam int BODY_RELEASE_SAMPLE = 1340; // next frame's sample that reuses body sample 0's slot
   localparam int RESPONSE_LAST_SAMPLE = 1102; // last next-frame sample on which a held response may start
   localparam int FFT_LATENCY = 16;           // cycles from a transform's last word to its answer
+  localparam int BODY_HOLD_WORD = 300;
+  localparam int BODY_HOLD_CYCLES = 80000;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -126,6 +128,8 @@ module harwich_sfn_tb;
   int  response_within_frame = -1;  // stream held from its first response word up to the allowance
   int  response_beyond_frame = -1;  // held one sample longer
   int  dm_hold_frame = -1;        // demapper held from this frame's last Y until the next frame's Y is offered
+  bit  fe_burst = 1'b0;           // a sample offered in every cycle after the last one was taken
+  int  long_hold_frame = -1;      // body held from word BODY_HOLD_WORD for BODY_HOLD_CYCLES
   int  last_output = -1;          // last frame with expected output
   bit  print_frame_figure = 1'b0;
 
@@ -454,6 +458,14 @@ module harwich_sfn_tb;
         response_hold_frame = -1;
         hold_state = 0;
       end
+      if (hold_state == 0 && long_hold_frame >= 0 && rx_frame == long_hold_frame && rx_count == CARRIERS + BODY_HOLD_WORD &&
+          fft_out_valid) begin
+        hold_state = 3;
+        hold_started = cycle;
+        hold_release = cycle + BODY_HOLD_CYCLES;
+        long_hold_frame = -1;
+      end
+      if (hold_state == 3 && cycle + 1 >= hold_release) hold_state = 0;
       if (hold_state != 0) fft_out_ready <= 1'b0;
       else fft_out_ready <= (core_random_below(100) >= fft_stall_pct);
 
@@ -567,7 +579,7 @@ module harwich_sfn_tb;
         cfg_request[cfg_requests] = fe_index / FRAME_SAMPLES + 1;
         cfg_requests++;
       end
-      fe_wait = sample_offset(fe_index + 1) - sample_offset(fe_index) - 2;
+      fe_wait = fe_burst ? 0 : sample_offset(fe_index + 1) - sample_offset(fe_index) - 2;
       fe_index++;
       fe_valid <= 1'b0;
     end else if (fe_valid && !fe_ready && rst_n && edges_since_reset > 4) begin
@@ -808,6 +820,24 @@ module harwich_sfn_tb;
     join
     check_after_core_reset(CFG_DEFAULT, what);
     expect_defaults(what);
+  endtask
+
+  // AHB reset alone with frames counted in the core. The bridge waits 7 hclk cycles after the reset before
+  // it takes a snapshot, so every read whose address phase ends in that time shows FRAMES at 0, and a
+  // later read shows the core's count again.
+  task automatic ahb_reset_frames(input string what);
+    logic [31:0] data;
+    logic [31:0] status;
+    ahb_take(1'b0);
+    ahb_reset_pulse();
+    for (int n = 0; n < 4; n++) begin
+      ahb_read_raw(ADDR_STATUS, data);
+      if (data[15:0] !== 16'h0)
+        error($sformatf("%s: STATUS read 0x%08h %0d hclk cycles after AHB reset, FRAMES 0 expected", what, data,
+                        2 * n + 1));
+    end
+    ahb_give();
+    status_wait(32'hFFFF, frames_since_reset, 40, what, status);
   endtask
 
   // WAITING
@@ -1183,6 +1213,12 @@ module harwich_sfn_tb;
     wait_frames(4, last_output);
   endtask
 
+  task automatic run_clamp();
+    run_plain();
+    if (frames_since_reset == 0) error("no frame counted before the AHB reset");
+    ahb_reset_frames("FRAMES after an AHB reset alone");
+  endtask
+
   task automatic report_response_hold(input int frame);
     $display("frame %0d response offered %0d cycles after the frame's first sample, held %0d cycles until frame %0d sample %0d, %0d cycles with a sample refused",
              frame, response_hold_offset[frame], response_hold_cycles[frame], frame + 1,
@@ -1310,6 +1346,16 @@ module harwich_sfn_tb;
         if (case_name == "") case_name = "workload";
         if (frames == 0) frames = 5;
       end
+      "clamp": begin
+        if (case_name == "") case_name = "clamp";
+        if (frames == 0) frames = 3;
+      end
+      "burst": begin
+        if (case_name == "") case_name = "workload";
+        if (frames == 0) frames = 5;
+        fe_burst = 1'b1;
+        long_hold_frame = 1;
+      end
       "dm_stall": begin
         if (case_name == "") case_name = "series";
         if (frames == 0) frames = 6;
@@ -1354,6 +1400,7 @@ module harwich_sfn_tb;
       "rst_core": run_rst_core();
       "resets": run_resets();
       "fft_hold": run_fft_hold();
+      "clamp": run_clamp();
       default: run_plain();
     endcase
 
