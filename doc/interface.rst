@@ -330,6 +330,10 @@ increments at every wrap, whatever ``fe_sof`` does.
    * - ``fe_sof`` before lock
      - the first one locks, and earlier samples are dropped without status
 
+The first frame after lock latches its context on the third ``clk`` edge
+after its header sample 944 is taken. Every later frame latches its context
+when pass C for it starts.
+
 The block never re-locks by itself. After a lost frame start it keeps its own
 timing, and software must pulse ``rst_n`` to lock again.
 
@@ -455,8 +459,8 @@ transform by that many words.
 
 ``ahb_hresetn`` alone does not touch the streams. The core keeps its frame
 contexts, so a frame already latched keeps its settings, and the default
-configuration that follows the AHB reset applies from the next context that
-is latched.
+configuration that follows the AHB reset applies from the first context that
+is latched after it reaches the core (see "Register access and the bridge").
 
 Register access and the bridge
 ------------------------------
@@ -496,6 +500,11 @@ is registered at the end of the address phase.
      - the registers return to their defaults, which are then sent to the
        core; HOLD, SOF_LOST and FLOOR_SEEN are cleared in the core too, and
        FRAMES reads 0 until the next snapshot arrives
+   * - ``ahb_hresetn`` alone while a context is latched
+     - the defaults leave the register file on the eighth ``hclk`` edge after
+       ``ahb_hresetn`` rises and reach the core on the third ``clk`` edge after
+       that; a context latched before then takes the previous set, and no
+       context ever takes fields of both sets
    * - both resets together, in either order
      - the core runs on the defaults after both are released
 

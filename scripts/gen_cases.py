@@ -75,6 +75,9 @@ CASES = {
     "oneiter": dict(
         frames=3, seed=15, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
         configs=[config_word(0x0010, 12, 1, 1)] * 3),
+    "race": dict(
+        frames=3, seed=19, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
+        configs=[config_word(0x0200, 9, 0, 0), config_word(0x0010, 12, 0, 0), config_word(0x0010, 12, 0, 0)]),
     "clamp": dict(
         frames=3, seed=18, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2, headers=CLAMP_HEADERS,
         configs=[config_word(0x0000, 12, 0, 0)] * 3),

@@ -93,11 +93,11 @@ reason = "status snapshot, held from its request toggle until the acknowledge re
 
 # SECOND BENCH
 # The main bench holds twelve runs. These runs reach the clamps, a front end that runs ahead of the
-# schedule and the bridge's settling after an AHB reset.
+# schedule, the bridge's settling after an AHB reset, and an AHB reset against a context load.
 [[extra_bench]]
 top = "harwich_sfn_tb"
 files = ["build/harwich_sfn_c2/tb/harwich_sfn_tb.sv"]
-plusargs = ["+test=clamp", "+test=burst"]
+plusargs = ["+test=clamp", "+test=burst", "+test=race"]
 
 [power]
 workload = "test=workload"

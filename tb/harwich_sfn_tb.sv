@@ -13,6 +13,8 @@ module harwich_sfn_tb;
   localparam int RESPONSE_LAST_SAMPLE = 1102; // last next-frame sample on which a held response may start
   localparam int FFT_LATENCY = 16;           // cycles from a transform's last word to its answer
   localparam int BODY_HOLD_WORD = 300;
+  localparam int HEADER_LAST = 944;
+  localparam int RACE_LATCH_DELAY = 3;      // cycles from taking frame 0's header sample 944 to its context load
   localparam int BODY_HOLD_CYCLES = 80000;
 
   // REGISTER MAP
@@ -129,6 +131,8 @@ module harwich_sfn_tb;
   int  response_beyond_frame = -1;  // held one sample longer
   int  dm_hold_frame = -1;        // demapper held from this frame's last Y until the next frame's Y is offered
   bit  fe_burst = 1'b0;           // a sample offered in every cycle after the last one was taken
+  int  fe_hold_index = -1;        // sample held back until cycle fe_hold_release
+  longint fe_hold_release = 0;
   int  long_hold_frame = -1;      // body held from word BODY_HOLD_WORD for BODY_HOLD_CYCLES
   int  last_output = -1;          // last frame with expected output
   bit  print_frame_figure = 1'b0;
@@ -189,6 +193,8 @@ module harwich_sfn_tb;
 
   // CORE-SIDE STATE
   longint cycle = 0;
+  longint edge_index = 0;         // the last rising edge of clk, numbered as cycle counts it, and its time
+  realtime edge_time = 0.0;
   int     rst_low_edges = 0;
   int     edges_since_reset = 0;
   bit     released_once = 1'b0;
@@ -299,6 +305,8 @@ module harwich_sfn_tb;
   // CORE-SIDE PROCESSES
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    edge_index = cycle;
+    edge_time = $realtime;
 
     // reset of the core and of the engine with it
     if (!rst_n) begin
@@ -585,7 +593,7 @@ module harwich_sfn_tb;
     end else if (fe_valid && !fe_ready && rst_n && edges_since_reset > 4) begin
       refusals++;
     end
-    if (fe_enable && !fe_valid && fe_index < fe_limit) begin
+    if (fe_enable && !fe_valid && fe_index < fe_limit && !(fe_index == fe_hold_index && cycle < fe_hold_release)) begin
       if (!fe_started || fe_wait <= 0) begin
         fe_started = 1'b1;
         fe_valid <= 1'b1;
@@ -1219,6 +1227,39 @@ module harwich_sfn_tb;
     ahb_reset_frames("FRAMES after an AHB reset alone");
   endtask
 
+  // AHB reset against the first context after lock. The defaults leave the register file on the eighth
+  // hclk edge after the release, and the core takes them on the third clk edge after that. Header sample
+  // 944 is held so that frame 0 latches its context on the second of those edges: it must then run on the
+  // programmed set whole, with no field from the defaults.
+  task automatic run_race();
+    realtime send_time;
+    realtime clk_period;
+    longint  first_edge;
+    if (cfg_mem[0] == CFG_DEFAULT || cfg_mem[0][1:0] != CFG_DEFAULT[1:0]) begin
+      error($sformatf("case %s does not start on a set that differs from the defaults in FLOOR and CSI alone", case_name));
+      return;
+    end
+    fe_hold_index = HEADER_LAST;
+    fe_hold_release = 64'h7fff_ffff_ffff_ffff;
+    start_case_stream(1'b1);
+    while (fe_index < HEADER_LAST) @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    ahb_take(1'b0);
+    ahb_reset_pulse();
+    send_time = $realtime - AHB_SKEW_NS + 8 * 20.0;
+    ahb_give();
+    // The half period is rounded to the 1 ps precision, so edges are counted from the last one seen.
+    clk_period = 2.0 * $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    first_edge = edge_index + longint'($ceil((send_time - edge_time) / clk_period));
+    fe_hold_release = first_edge - RACE_LATCH_DELAY;
+    if (fe_hold_release <= cycle) error("header sample 944 cannot be offered in time for the race");
+    $display("AHB reset released at %.3f ns, defaults sent at %.3f ns, header sample 944 offered at cycle %0d",
+             send_time - 8 * 20.0 + 1.0, send_time, fe_hold_release);
+    expect_defaults("registers after the AHB reset");
+    wait_frames(0, last_output);
+  endtask
+
   task automatic report_response_hold(input int frame);
     $display("frame %0d response offered %0d cycles after the frame's first sample, held %0d cycles until frame %0d sample %0d, %0d cycles with a sample refused",
              frame, response_hold_offset[frame], response_hold_cycles[frame], frame + 1,
@@ -1350,6 +1391,12 @@ module harwich_sfn_tb;
         if (case_name == "") case_name = "clamp";
         if (frames == 0) frames = 3;
       end
+      "race": begin
+        if (case_name == "") case_name = "race";
+        if (frames == 0) frames = 3;
+        fe_burst = 1'b1;
+        cfg_every_frame = 1'b0;
+      end
       "burst": begin
         if (case_name == "") case_name = "workload";
         if (frames == 0) frames = 5;
@@ -1401,6 +1448,7 @@ module harwich_sfn_tb;
       "resets": run_resets();
       "fft_hold": run_fft_hold();
       "clamp": run_clamp();
+      "race": run_race();
       default: run_plain();
     endcase
 
