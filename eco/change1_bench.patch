@@ -1,7 +1,7 @@
 diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
 --- a/tb/harwich_sfn_tb.sv
 +++ b/tb/harwich_sfn_tb.sv
-@@ -122,6 +122,8 @@
+@@ -123,6 +123,8 @@
    int  fe_limit = 0;              // samples to send
    bit  fe_enable = 1'b0;
    bit  cfg_every_frame = 1'b1;
@@ -10,7 +10,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    int  fft_stall_pct = 0;
    int  fft_gap_pct = 0;
    int  dm_stall_pct = 0;
-@@ -212,6 +214,7 @@
+@@ -213,6 +215,7 @@
    int     refusals = 0;
    int     refusals_before_beyond = 0;
    int     cfg_request [0:MAX_FRAMES];
@@ -18,7 +18,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    int     cfg_requests = 0;
  
    // FFT engine stand-in
-@@ -277,6 +280,15 @@
+@@ -278,6 +281,15 @@
      return fft_out_mem[frame * FFT_WORDS + index];
    endfunction
  
@@ -34,7 +34,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    function automatic int sample_offset(input int index);
      return int'((longint'(index) * 1000) / 63);
    endfunction
-@@ -581,10 +593,11 @@
+@@ -582,10 +594,11 @@
            relock = 1'b0;
          end
        end
@@ -48,7 +48,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
          cfg_requests++;
        end
        fe_wait = fe_burst ? 0 : sample_offset(fe_index + 1) - sample_offset(fe_index) - 2;
-@@ -729,7 +742,8 @@
+@@ -730,7 +743,8 @@
      forever begin
        @(posedge clk);
        if (written < cfg_requests) begin
@@ -58,7 +58,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
          written++;
        end
      end
-@@ -1069,6 +1083,10 @@
+@@ -1070,6 +1084,10 @@
      // core reset alone, within 10,000 cycles of frame 1's start, or inside frame 0 for a short case
      if (last_output >= 2) wait_cycle(sof_cycle[0] + FRAME_CYCLES - 10000 + random_below(20000));
      else wait_cycle(sof_cycle[0] + 20000 + random_below(50000));
@@ -69,7 +69,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
      #(random_below(1000) * period_ns / 1000.0);
      previous_locks = locks;
      reset_cycle = cycle;
-@@ -1373,6 +1391,7 @@
+@@ -1390,6 +1408,7 @@
          if (case_name == "") case_name = "oneiter";
          if (frames == 0) frames = 4;
          cfg_every_frame = 1'b0;
@@ -77,7 +77,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
        end
        "ahb_first": begin
          case_name = "";
-@@ -1382,6 +1401,11 @@
+@@ -1399,6 +1418,11 @@
          if (case_name == "") case_name = "workload";
          if (frames == 0) frames = 5;
          cfg_every_frame = 1'b0;
@@ -89,15 +89,15 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
        end
        "fft_hold": begin
          if (case_name == "") case_name = "workload";
-@@ -1396,6 +1420,7 @@
+@@ -1413,6 +1437,7 @@
          if (frames == 0) frames = 3;
          fe_burst = 1'b1;
          cfg_every_frame = 1'b0;
 +        ctrl_every_frame = 1'b1;
        end
-       "burst": begin
-         if (case_name == "") case_name = "workload";
-@@ -1416,6 +1441,8 @@
+       "wrap": begin
+         if (case_name == "") case_name = "wrap";
+@@ -1438,6 +1463,8 @@
          $finish;
        end
      endcase
@@ -106,7 +106,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
      if (case_name != "") load_case();
      watchdog_cycles = longint'(frames + 2) * FRAME_CYCLES + 200000;
      $display("run %s, case %s, seed %0d, clk %.3f ns, hclk phase %.3f ns", test_name, case_name, seed, period_ns,
-@@ -1458,6 +1485,7 @@
+@@ -1480,6 +1507,7 @@
        if (!config_changes(32'h2)) error("case changes does not change the iteration count between frames");
        if (!config_changes(32'hFFFF_1F00)) error("case changes does not change the thresholds between frames");
      end

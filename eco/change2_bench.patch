@@ -1,7 +1,7 @@
 diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
 --- a/tb/harwich_sfn_tb.sv
 +++ b/tb/harwich_sfn_tb.sv
-@@ -1268,6 +1268,46 @@
+@@ -1285,6 +1285,46 @@
      if (response_hold_cycles[frame] == 0) error($sformatf("frame %0d response hold did not take place", frame));
    endtask
  
@@ -48,7 +48,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
    // FINAL CHECKS AND FIGURES
    task automatic check_frame_count();
      logic [31:0] status;
-@@ -1365,6 +1405,10 @@
+@@ -1382,6 +1422,10 @@
          if (case_name == "") case_name = "floor";
          if (frames == 0) frames = 3;
        end
@@ -59,7 +59,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
        "saturation": begin
          if (case_name == "") case_name = "saturation";
          if (frames == 0) frames = 3;
-@@ -1447,6 +1491,7 @@
+@@ -1469,6 +1513,7 @@
        "rst_core": run_rst_core();
        "resets": run_resets();
        "fft_hold": run_fft_hold();
@@ -67,7 +67,7 @@ diff -ruN a/tb/harwich_sfn_tb.sv b/tb/harwich_sfn_tb.sv
        "clamp": run_clamp();
        "race": run_race();
        default: run_plain();
-@@ -1463,7 +1508,7 @@
+@@ -1485,7 +1530,7 @@
      if (test_name == "floor") begin
        logic [31:0] status;
        ahb_read(ADDR_STATUS, status);

@@ -78,6 +78,9 @@ CASES = {
     "race": dict(
         frames=3, seed=19, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
         configs=[config_word(0x0200, 9, 0, 0), config_word(0x0010, 12, 0, 0), config_word(0x0010, 12, 0, 0)]),
+    "wrap": dict(
+        frames=14, seed=20, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2,
+        configs=[config_word(0x0010, 12, 1, 0)] * 14),
     "clamp": dict(
         frames=3, seed=18, noise=8.0, tx1=WORKLOAD_TX1, tx2=WORKLOAD_TX2, headers=CLAMP_HEADERS,
         configs=[config_word(0x0000, 12, 0, 0)] * 3),

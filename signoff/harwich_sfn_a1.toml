@@ -93,11 +93,12 @@ reason = "status snapshot, held from its request toggle until the acknowledge re
 
 # SECOND BENCH
 # The main bench holds twelve runs. These runs reach the clamps, a front end that runs ahead of the
-# schedule, the bridge's settling after an AHB reset, and an AHB reset against a context load.
+# schedule, the bridge's settling after an AHB reset, an AHB reset against a context load, and the
+# first header that wraps the sample buffer (frame 13 after lock).
 [[extra_bench]]
 top = "harwich_sfn_tb"
 files = ["build/harwich_sfn_a1/tb/harwich_sfn_tb.sv"]
-plusargs = ["+test=clamp", "+test=burst", "+test=race"]
+plusargs = ["+test=clamp", "+test=burst", "+test=race", "+test=wrap"]
 
 [power]
 workload = "test=workload"

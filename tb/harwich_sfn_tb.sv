@@ -5,7 +5,7 @@ module harwich_sfn_tb;
   localparam int CARRIERS = 3780;
   localparam int FFT_WORDS = 2 * CARRIERS;
   localparam int FRAME_CYCLES = 75000;
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 14;           // frame 13 is the first whose header wraps the sample buffer
   localparam int MAX_SAMPLES = MAX_FRAMES * FRAME_SAMPLES;
   localparam int MAX_OUTPUTS = MAX_FRAMES - 1;
   localparam int CFG_SAMPLE = 1000;          // frame F+1's configuration goes out with this sample of frame F
@@ -66,6 +66,7 @@ module harwich_sfn_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_irq;
   logic [7:0]  scan_out;
+  logic        scan_mode = 1'b0;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -102,7 +103,7 @@ module harwich_sfn_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_irq       (ahb_irq),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -340,7 +341,7 @@ module harwich_sfn_tb;
       if (edges_since_reset == 1) released_once = 1'b1;
 
       // the core stays in reset through the synchronizer, three edges after release
-      if (released_once && edges_since_reset <= 3 && rst_low_edges > 1 &&
+      if (released_once && edges_since_reset <= 3 && rst_low_edges > 1 && !scan_mode &&
           (fe_ready || fft_in_ready || fft_out_valid || dm_valid))
         error($sformatf("port active %0d edges after core reset release: fe_ready %b fft_in_ready %b fft_out_valid %b dm_valid %b",
                         edges_since_reset, fe_ready, fft_in_ready, fft_out_valid, dm_valid));
@@ -1221,10 +1222,26 @@ module harwich_sfn_tb;
     wait_frames(4, last_output);
   endtask
 
+  // In scan mode rst_n bypasses the synchronizer, so fe_ready is high at the second clk edge after the release.
+  task automatic scan_mode_reset();
+    scan_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    #(period_ns / 2.0);
+    core_reset_pulse();
+    repeat (2) @(posedge clk);
+    #(period_ns / 2.0);
+    if (fe_ready !== 1'b1) error("fe_ready low at the second clk edge after a core reset in scan mode");
+    repeat (4) @(posedge clk);
+    #(period_ns / 2.0);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
   task automatic run_clamp();
     run_plain();
     if (frames_since_reset == 0) error("no frame counted before the AHB reset");
     ahb_reset_frames("FRAMES after an AHB reset alone");
+    scan_mode_reset();
   endtask
 
   // AHB reset against the first context after lock. The defaults leave the register file on the eighth
@@ -1396,6 +1413,11 @@ module harwich_sfn_tb;
         if (frames == 0) frames = 3;
         fe_burst = 1'b1;
         cfg_every_frame = 1'b0;
+      end
+      "wrap": begin
+        if (case_name == "") case_name = "wrap";
+        if (frames == 0) frames = 14;
+        fe_burst = 1'b1;
       end
       "burst": begin
         if (case_name == "") case_name = "workload";
