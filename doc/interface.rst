@@ -445,6 +445,10 @@ Resets
      - the first stream is frame 0's, once its pass B and pass C are done
      - frames follow their streams
 
+With ``scan_mode`` at 1, ``rst_n`` bypasses the synchronizer, and
+``fe_ready`` is already high after the second rising edge of ``clk`` after
+``rst_n`` rises.
+
 The core forgets every frame in flight, the frame lock and its status (FRAMES,
 HOLD and SOF_LOST return to zero). A word offered by the front end or the
 engine in the cycle in which ``rst_n`` falls is not taken. A valid held by

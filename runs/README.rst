@@ -508,3 +508,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers on A0, A1 and C2
      - 1.08961e+06 (record compared)
      - s27_s29_release.rst
+   * - b1
+     - da7daa8
+     - bench, coverage and mutants on A0, A1 and C2 (RTL), second bench with runs clamp, burst, race and wrap
+     -
+     -
+     -
+     -
+     -
+     -
+     - b1_bench_mutants.rst

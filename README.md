@@ -44,6 +44,8 @@ Figures are from run s28 (the release run, `make signoff RELEASE=1` at c4b5aef) 
 | DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s28 |
 | global route | no overflow | none after the first route and at the stage's end | s28 |
 | cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s28, `make cells` |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control); seed 2 on A0 29 of 30 and 19 of 20 | b1 |
+| bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1 |
 
 The bench figures come from RTL simulation with the kit's SRAM models.
 Power is the sign-off command's figure at the typical corner on the
@@ -112,8 +114,13 @@ Open and noticed, none in `signoff/pending`:
   `scan_en` at 0 as a timing mode.
 - The cell count is about 1.8 times the first estimate. The planned size
   is corrected in the specification; nothing is cut or padded.
-- Four mutants survive the bench (27 of 30 and 19 of 20 in control logic,
-  above the bars), as before.
+- Three mutants of the standard draw survive on A0 and two on A1 and C2,
+  above the bars (run b1). The never-reset `term_first` is proved
+  equivalent by `scripts/prove_term_first.py`, outside the sign-off; the
+  EQ store's read grant and `rprime`'s load stand with
+  their arguments, as do two of seed 2's survivors
+  (`runs/b1_bench_mutants.rst`). The second bench, which catches the rest,
+  does not count at a release.
 
 ## Tools
 
