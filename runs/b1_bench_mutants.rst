@@ -115,10 +115,10 @@ stays a survivor.
   next frame's first correlation waits for that stream), and the first
   cycle of a command is a preload that uses no TX2 chip. TX2's sign is
   therefore the same in every cycle that uses it, in A0 and in A1, where
-  pass C and the context take the same ``tx2_sign_load``. The issue asks
-  for a case that fails on this mutant; we found none, and the argument
-  says that none exists at the ports. The mutant applied by hand passes
-  every run of the A1 bench as well.
+  pass C and the context take the same ``tx2_sign_load``. This mutant
+  touches the sign that change 1 alters, so a failing case was wanted; we
+  found none, and the argument says that none exists at the ports. Applied
+  by hand to A1's RTL, it passes all sixteen runs of the A1 bench.
 
 Hand runs
 ---------
