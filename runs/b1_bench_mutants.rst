@@ -102,7 +102,13 @@ stays a survivor.
   last Y (interface, "Demapper stalling"). A write and a read never meet.
 - 24: in the body phase ``fft_link`` reads the IR store for R' alone, and
   each use of ``rprime`` follows the return of its own R' read, so the extra
-  loads by response reads are always overwritten before a use.
+  loads by response reads are always overwritten before a use. A PDR proof
+  on ``fft_link`` with a shadow of the mutated register, under the IR
+  store's rule that data return four cycles after a grant and only for a
+  request, passed in 305 s. It does not count as a decision: the same proof
+  on a copy that loads the shadow on every returning word, a real fault,
+  had not found its counterexample after 20 minutes (one needs the 3,780
+  response words first), so the proof was never seen to fail.
 - seed 2, 12: ``body_after`` differs only while ingest is in the stream's
   own frame and the next body sample is not written. Body samples 0 to 254
   are written before pass B starts, and the stream moves past word 254 only
@@ -219,5 +225,6 @@ Not run
   (clamp), 4.1 s (burst), 2.1 s (race) and 9.0 s (wrap) each. The final
   netlist was not tried.
 - The seed-2 draw on A1 and C2.
-- Proofs for 18, 24, seed 2's 12 and 105: each depends on how other units
-  sequence their requests, and no proof of that scope was tried.
+- Proofs for 18, seed 2's 12 and 105: each depends on how other units
+  sequence their requests, and no proof of that scope was tried. The proof
+  for 24 is described above; its script is not in the repository.
