@@ -153,7 +153,9 @@ For mutant 2 the sign-off names "bit 0 of a constant inverted ... pin B,
 bit 0 of 2" of the clamp's multiplexer. The hand copy reads that as the
 negative clamp giving 0x1FFF instead of 0x1000 in the even lane's Q sum.
 The sign-off's own mutated builds catch every mutant that the table lists
-as caught, in the runs named there (run b1 below).
+as caught, in the runs named there (run b1 below). The bench's seed sets
+the ``hclk`` phase; with ``+seed=1`` to ``+seed=10``, ``race`` and ``clamp``
+pass on the RTL and catch 97, 28 and 5 in every one.
 
 Figures of run b1
 -----------------
