@@ -825,9 +825,9 @@ slack. It takes about 2 minutes at 8 threads on the final database.
 
 The ECO scripts' repeaters changed with it (revision A1 notes, Layout).
 A new input on a net whose setup slack is below 0.5 ns in either revision
-gets its first inverter beside the driver. The inverters of a long
-connection are placed singly at equal steps instead of in pairs, each
-within 250 um of the one before, and an antenna violation fails the
+gets its first inverter beside the driver. A long connection runs through
+the least-cost chain of single free inverters with no hop over 250 um,
+instead of pairs at equal steps, and an antenna violation fails the
 script.
 
 Checks

@@ -149,18 +149,20 @@ The scripts find their targets by query:
   reset pin moves from the tie-high to the nearest net of their domain's
   reset tree that has fewer than eight loads.
 - A new gate input more than 300 um from its driver is fed through an
-  even number of spare inverters, two for every 300 um of span beyond the
-  first, each placed singly at an equal step along the span and within
-  250 um of the one before it (the last also within 250 um of the gate).
-  A synchronizer's first stage keeps its direct connection. Run s6's A1,
-  which had no repeaters, left ``u_equalizer.floor_hit`` 1.45 mm long into
-  its NAND, with a Metal3 antenna ratio of 232.75 against 200, and a
-  metal-only change can add no diode. With a limit of 500 um, run s8's A1
-  still left ``floor_hit`` (479 um from its driver) at 225.27. Until
-  release 1.0 the inverters went in pairs, the second beside the first, so
-  every other inverter drove about 290 um. In run s30 the nearest free
-  inverter to one step lay 211 um off it, and its input reached 218.34
-  against 200, hence the 250 um reach.
+  even number of free spare inverters, the chain that reaches the gate at
+  the least cost (each hop's length plus 100 um for each inverter) with
+  no hop over 250 um. A synchronizer's first stage keeps its direct
+  connection. Run s6's A1, which had no repeaters, left
+  ``u_equalizer.floor_hit`` 1.45 mm long into its NAND, with a Metal3
+  antenna ratio of 232.75 against 200, and a metal-only change can add no
+  diode. With a limit of 500 um, run s8's A1 still left ``floor_hit``
+  (479 um from its driver) at 225.27. Until release 1.0 the inverters
+  went in pairs at equal steps, the second beside the first, so every
+  other inverter drove about 290 um. Single inverters at equal steps, each
+  the free one nearest its step, left one input 353 um from the inverter
+  before it in a trial on run s30's A0 (the nearest free inverter lay
+  211 um off its step), with a Metal3 antenna ratio of 218.34, hence the
+  250 um hops.
 - A new input on a net whose setup slack at the slow corner is below
   0.5 ns, in the kit's cell Liberty or in sign-off's, gets its first
   inverter beside the driver. Before its edits a script times the tapped
@@ -176,6 +178,40 @@ destroys the wires of the nets that it touched, and then runs
 output is a routed database. A DRC marker of that route is an error, and
 so is an antenna violation (``change1_antennas.rpt``,
 ``change2_antennas.rpt``), because a diode would be a new cell.
+
+Timing in both Liberty readings
+-------------------------------
+
+Release 1.0's A1 and C2 passed sign-off (+0.089 and +0.115 ns of setup),
+but timed with the kit's own cell Liberty (revision 0.1.4), as a chip
+team would, they read -0.137 and -0.111 ns at one endpoint each
+(``u_equalizer.s5_recip_digits[10]_reg/D``), and A0 +0.027 ns. Change 2
+took ``u_equalizer.floor_hit`` into its hit NAND 475 um from the flop,
+and the first inverter of its repeater pair sat in the middle of that
+span, so the flop's own output net carried the first 240 um:
+
+.. code-block:: text
+
+   probes on run s28's final databases, slow, func, kit Liberty
+   A0   2    0.014    0.114    0.369    4.086 ^ u_equalizer.floor_hit_reg/Q (sg13g2_sdfrbpq_1)
+                                         0.206   slack (MET)
+   A1   3    0.066    0.426    0.615    4.332 ^ u_equalizer.floor_hit_reg/Q (sg13g2_sdfrbpq_1)
+                                        -0.137   slack (VIOLATED)
+
+The path lost 0.342 ns in either Liberty. Sign-off's reading started it
+at +0.431 ns, so A1 still passed there. The implementation notes ("Two
+Liberty readings") give the whole account, and the hold miss at the head
+of scan chain 6, which A0 shares.
+
+Since then the tapped driver gets its first inverter beside it, and
+each script times its result in both readings (Layout above). The first
+trial (run s30) put a pair beside the ``floor_hit`` driver and kept the
+pairs elsewhere. Its A1 then failed at the sticky flop
+(``spare_085_ff/D``, -0.104 ns with the kit's Liberty, +0.101 ns in run
+s28): the ``floor_hit_take`` chain's second inverters each drove about
+0.13 pF (0.66 to 0.74 ns), and the route of its first segment came out
+0.011 pF longer than in run s28. The inverters are therefore single,
+on the least-cost chain described under Layout.
 
 Spare gates
 -----------

@@ -1,3 +1,4 @@
+import heapq
 import math
 import os
 import re
@@ -240,22 +241,58 @@ def readings(database, name, options):
 
 
 # LONG CONNECTIONS
-# A new gate input more than 300 um from its driver is fed through an even number of spare inverters,
-# two for every 300 um of span beyond the first, each placed at an equal step along the span. Run s6's
-# ECO left u_equalizer.floor_hit 1.45 mm long into its NAND, and its Metal3 reached an antenna ratio of
-# 232.75 against 200; on run s8's database the same input, 479 um from its driver, still reached 225.27.
-# A metal-only change can add no diode. A synchronizer's first stage keeps its direct connection, since the
-# crossing check wants one register's output there.
-# Until release 1.0 the inverters went in pairs, the second beside the first, so every other inverter
-# drove a few microns and the next about 290 um: on u_equalizer.floor_hit_take the pairs' second
-# inverters took 0.66 to 0.72 ns on 0.13 pF, and the path to the sticky FLOOR_SEEN flop read +0.101 ns
-# with the kit's Liberty (run s28) and -0.104 ns when its route came out 0.011 pF longer (run s30).
+# A new gate input more than 300 um from its driver is fed through an even number of spare inverters, the
+# chain of free ones that reaches the gate at the least cost, counting each hop's length and 100 um for
+# each inverter, with no hop longer than 250 um. Run s6's ECO left u_equalizer.floor_hit 1.45 mm long into
+# its NAND, and its Metal3 reached an antenna ratio of 232.75 against 200; on run s8's database the same
+# input, 479 um from its driver, still reached 225.27. A metal-only change can add no diode. A
+# synchronizer's first stage keeps its direct connection, since the crossing check wants one register's
+# output there.
+# Until release 1.0 the inverters went in pairs at equal steps, the second beside the first, so every other
+# inverter drove a few microns and the next about 290 um: on u_equalizer.floor_hit_take those took 0.66 to
+# 0.74 ns on 0.13 pF, and the path to the sticky FLOOR_SEEN flop read +0.101 ns with the kit's Liberty (run
+# s28) and -0.104 ns when its first segment came out 0.011 pF longer (run s30). Single inverters at equal
+# steps, each the free one nearest its step, left one input 353 um from the inverter before it (run s30's
+# trial), with a Metal3 antenna ratio of 218.34.
 repeat_length = 300.0
-
-# The nearest free inverter can lie far from its step: on run s30's A0 one lay 211 um off, its input
-# wire ran 353 um, and its Metal3 reached an antenna ratio of 218.34 against 200. Each inverter must lie
-# within 250 um of the one before it (or of the driver), and the last one within 250 um of the gate too.
 hop_length = 250.0
+inverter_cost = 100.0
+
+
+def inverter_chain(start, end, odd):
+    # Dijkstra over (inverter, parity); odd asks for an odd count of inverters
+    nodes = [inst for inst in spares.get("inv", []) if free(inst)]
+    places = [centre(inst) for inst in nodes]
+    best = {(None, 0): 0.0}
+    previous = {}
+    queue = [(0.0, -1, 0)]
+    done = set()
+    while queue:
+        cost, index, parity = heapq.heappop(queue)
+        if (index, parity) in done:
+            continue
+        done.add((index, parity))
+        here = start if index < 0 else places[index]
+        if parity == (1 if odd else 0) and index >= 0 and distance(here, end) <= hop_length:
+            chain = []
+            state = (index, parity)
+            while state[0] >= 0:
+                chain.append(nodes[state[0]])
+                state = previous[state]
+            return list(reversed(chain))
+        for other, place in enumerate(places):
+            hop = distance(here, place)
+            if other == index or hop > hop_length:
+                continue
+            state = (other, 1 - parity)
+            total = cost + hop + inverter_cost
+            if total < best.get(state, math.inf):
+                best[state] = total
+                previous[state] = (index, parity)
+                heapq.heappush(queue, (total, other, 1 - parity))
+    fail(f"no chain of free spare inverters with hops of at most {hop_length:.0f} um from "
+         f"{start[0]:.0f}, {start[1]:.0f} to {end[0]:.0f}, {end[1]:.0f}")
+
 
 # CRITICAL DRIVERS
 # A new input on a net whose setup slack at the slow corner is below 0.5 ns, in the kit's cell Liberty or
@@ -307,27 +344,21 @@ def add_repeaters(change, keep_direct=()):
         start = pin_point(driver(net))
         end = centre(inst)
         span = distance(start, end)
-        pieces = math.ceil(span / repeat_length)
+        chain = []
+        reason = ""
         if net.getName() in critical:
-            count = 2 * pieces
-            points = [start] + [(start[0] + (end[0] - start[0]) * step / count,
-                                 start[1] + (end[1] - start[1]) * step / count) for step in range(1, count)]
-            reason = f"first beside the driver, {critical[net.getName()]:.3f} ns"
-        else:
-            count = 2 * (pieces - 1)
-            points = [(start[0] + (end[0] - start[0]) * step / (count + 1),
-                       start[1] + (end[1] - start[1]) * step / (count + 1)) for step in range(1, count + 1)]
-            reason = ""
+            first = take("inv", [start], within=[(start, hop_length)])
+            chain = [first] + inverter_chain(centre(first), end, odd=True)
+            reason = f", first beside the driver, {critical[net.getName()]:.3f} ns"
+        elif span > repeat_length:
+            chain = inverter_chain(start, end, odd=False)
         feed = net
-        previous = start
-        for step, point in enumerate(points, 1):
-            reach = [(previous, hop_length)] + ([(end, hop_length)] if step == len(points) else [])
-            repeater = take("inv", [point], within=reach)
-            previous = centre(repeater)
+        for step, repeater in enumerate(chain, 1):
+            used.add(repeater.getName())
             connect(repeater, "A", feed)
             feed = output_net(repeater, "Y", f"{net.getName()}_{inst.getName()}_r{step}")
-            role = f"{change}: repeater {step} of {count} for {net.getName()}, {span:.0f} um"
-            edits.append((repeater, role + (f", {reason}" if step == 1 and reason else ""), [point]))
+            role = f"{change}: repeater {step} of {len(chain)} for {net.getName()}, {span:.0f} um"
+            edits.append((repeater, role + (reason if step == 1 else ""), [start if step == 1 else centre(chain[step - 2])]))
         if feed is not net:
             connect(inst, pin, feed)
 
