@@ -146,9 +146,10 @@ $(eval $(call route_stage,17_shorts,$(B)/16_shorts.odb,flow/shorts_session.tcl))
 # s28) and sign-off reads about 0.05 ns more than the kit's Liberty on the same paths.
 HOLD_MARGIN      ?= 0.02
 HOLD_SETUP_FLOOR ?= 0.5
-export HOLD_MARGIN HOLD_SETUP_FLOOR
+HOLD_ROUNDS      ?= 3
+export HOLD_MARGIN HOLD_SETUP_FLOOR HOLD_ROUNDS
 HOLD_INPUTS = flow/hold_pins.txt flow/reading.tcl flow/readings.py flow/views.tcl
-$(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum $(HOLD_INPUTS)) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR)))
+$(eval $(call route_stage,18_hold,$(B)/17_shorts.odb,flow/hold_pins.tcl,PINS=$(shell sha256sum $(HOLD_INPUTS)) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR) HOLD_ROUNDS=$(HOLD_ROUNDS)))
 FINAL_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(B)/18_hold.odb,$(B)/13_shorts.odb)
 $(eval $(call route_stage,final,$(FINAL_INPUT),flow/final.tcl))
 

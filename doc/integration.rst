@@ -8,9 +8,13 @@ cell clusters, and the steppings change only metal and via masks on top of
 it. What is seen at the ports and registers is given in the interface
 description, and the two late changes in the revision A1 notes.
 
-Figures below come from run s28, the release run of release 1.0 (a fresh
-clone, ``make signoff RELEASE=1`` with SIGNOFF PASS on A0, A1 and C2),
-unless another run is named.
+These notes describe release 1.1. Its hand-off differs from release 1.0's
+in three delay cells of A0 and two more spare inverters in change 2;
+figures that these move come from run s32, release 1.1's sign-off with
+record, and the others from run s28, the release run of release 1.0 (a
+fresh clone, ``make signoff RELEASE=1`` with SIGNOFF PASS on A0, A1 and
+C2). Each figure names its run. Release 1.1's own release run has not
+been made yet.
 
 Hand-off files
 --------------
@@ -76,14 +80,15 @@ SDC's driving cell, so the top's own drivers set the input transitions.
 Their arcs include the block's clock insertion delay, so a top-level STA
 with the models needs no latency of its own for the block.
 
-Note that the read-back times the views with the kit's cell Liberty
-(revision 0.1.4), while sign-off times the same design with the copy of
-the cell Liberty that the OpenROAD flow installation carries (revision
-0.1.3). Their delay tables are equal, but 0.1.4 gives each input pin a
-range of capacitance, and its upper end reads 0.137 ns less setup slack
-and about 0.05 ns less hold slack on A0 (implementation notes, "Global
-route timing against sign-off"). The read-back's own worst slacks are
-listed under "Port budgets" below. They are not sign-off figures.
+Two revisions of the kit's cell Liberty are in use. Sign-off times the
+block with the copy that the OpenROAD flow installation carries (revision
+0.1.3); the read-back, the flow's stages and a chip team read the kit's
+own (revision 0.1.4). Their delay tables are equal, but 0.1.4 gives each
+input pin a range of capacitance, so late paths read more load and early
+paths less. Every setup and hold figure here names its revision. Since
+release 1.1 a negative slack in the read-back fails the hand-off, and
+``SHA256SUMS`` is written only when every revision, mode and corner reads
+at least 0 ns (table under "Open items").
 
 Die and pins
 ------------
@@ -311,8 +316,8 @@ as free while every input other than clock, scan and reset sits on a net
 driven by a tie cell and its output drives nothing but a scan input. A flop
 must also be on the wanted clock and must not end a chain. The scripts take
 the free spare of the wanted kind nearest to the pins that it joins, so a
-later metal change on A1 finds the remaining spares the same way. A1 used
-26 spares in run s28, which leaves 173 inverters, 181 NAND and 184 NOR
+later metal change on A1 finds the remaining spares the same way. A1 uses
+28 spares (run s32), which leaves 171 inverters, 181 NAND and 184 NOR
 gates, 185 XOR gates, 185 muxes and 182 flops free. Only one of those flops
 is on ``ahb_hclk``.
 
@@ -329,22 +334,22 @@ its RTL patch and bench patch in ``eco/``, and each stepping has its own
 sign-off configuration with the locked limits and a ``[frozen]`` table.
 No cell is added, moved or resized.
 
-Change 1 takes one spare (an XOR) and change 2 takes 25 (4 flops, 9 gates
-and 12 inverters that split its long wires), the same cells in A1 and C2
-(run s28).
+Change 1 takes one spare (an XOR) and change 2 takes 27 (4 flops, 9 gates
+and 14 inverters on its long wires), the same cells in A1 and C2 (run
+s32). Release 1.0's change 2 took 25.
 
 The hand-off compares every layer of the kit's layer map with A0
 (``mask_diff.txt``). Both steppings differ on the same nine masks, and on
-no other layer:
+no other layer (run s32):
 
 ========  ==========================  =====================  =====================
 stepping  masks that differ           shapes differing (A1)  shapes differing (C2)
 ========  ==========================  =====================  =====================
-A1, C2    Metal1 to Metal5,           Metal1 17, Via1 82,    Metal1 14, Via1 74,
-          Via1 to Via4                Metal2 288, Via2 324,  Metal2 254, Via2 280,
-                                      Metal3 175, Via3 49,   Metal3 154, Via3 43,
-                                      Metal4 36, Via4 26,    Metal4 33, Via4 26,
-                                      Metal5 13              Metal5 13
+A1, C2    Metal1 to Metal5,           Metal1 17, Via1 90,    Metal1 16, Via1 87,
+          Via1 to Via4                Metal2 333, Via2 359,  Metal2 301, Via2 329,
+                                      Metal3 200, Via3 73,   Metal3 177, Via3 63,
+                                      Metal4 54, Via4 38,    Metal4 48, Via4 36,
+                                      Metal5 19              Metal5 18
 ========  ==========================  =====================  =====================
 
 Activ, GatPoly, Cont, NWell, pSD and the other base layers with shapes are
@@ -361,19 +366,31 @@ comparison failed in whole runs that shared the machine with other jobs
 release run, which had the machine to itself (run s28, 1,397 to 1,490 s).
 ``make signoff`` should therefore not share the machine.
 
-Timed with the kit's cell Liberty (revision 0.1.4) instead of sign-off's
-copy (0.1.3), the delivered views read as follows in the read-back of
-run s28. The SDC, SPEF and netlists are the delivered ones. These are not
-sign-off figures, but a chip team that times the block with revision 0.1.4
-will see them.
+The read-back of release 1.1's hand-off (run s32) times the delivered
+netlist, SPEF and SDC with the kit's cell Liberty (revision 0.1.4). Every
+revision reads at least 0 ns in both modes at both corners:
 
-========  =====================  ========================
-revision  setup, func, slow (ns)  hold, shift, fast (ns)
-========  =====================  ========================
-A0        +0.027                 -0.003
-A1        -0.137                 -0.005
-C2        -0.111                 -0.005
-========  =====================  ========================
+========  ======  ======  ===========  ==========
+revision  mode    corner  setup (ns)   hold (ns)
+========  ======  ======  ===========  ==========
+A0        func    slow    +0.027       +0.052
+A0        func    fast    +2.472       +0.024
+A0        shift   slow    +27.058      +0.052
+A0        shift   fast    +29.336      +0.024
+A1        func    slow    +0.027       +0.052
+A1        func    fast    +2.472       +0.024
+A1        shift   slow    +26.906      +0.052
+A1        shift   fast    +29.315      +0.024
+C2        func    slow    +0.027       +0.052
+C2        func    fast    +2.472       +0.024
+C2        shift   slow    +26.907      +0.052
+C2        shift   fast    +29.316      +0.024
+========  ======  ======  ===========  ==========
+
+Release 1.0's read-back (run s28) read setup -0.137 ns on A1 and -0.111
+ns on C2 (func, slow) and hold -0.003 ns on A0 and -0.005 ns on A1 and C2
+(shift, fast). The implementation notes ("Two Liberty readings") give the
+causes.
 
 Not covered by the block's sign-off, as noted above: metal fill and
 density, current density, glitch power and the capture mode.

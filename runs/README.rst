@@ -509,7 +509,7 @@ own reports at the slow corner unless the column says otherwise. A record
      - 1.08961e+06 (record compared)
      - s27_s29_release.rst
    * - b1
-     - da7daa8
+     - 1a4e0e3
      - bench, coverage and mutants on A0, A1 and C2 (RTL), second bench with runs clamp, burst, race and wrap
      -
      -
@@ -518,3 +518,33 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - b1_bench_mutants.rst
+   * - s30
+     - copy of run s28's folder with the readings in ``18_hold`` (one round) and a first change-2 rule (a pair beside the ``floor_hit`` driver); ``make gds a1-eco c2-eco THREADS=4``
+     - ``18_hold``, final, GDS, change 1; change 2 failed its own check (-0.104 ns at ``spare_085_ff/D``, kit Liberty)
+     - +0.027 (kit Liberty), +0.164 (sign-off's)
+     - 0
+     - +0.006 (kit Liberty, delivered SDC)
+     - none
+     - 0 markers
+     - 
+     - s30_s32_two_readings.rst
+   * - s31
+     - copy of run s28's folder brought to e56df1f, with the ECO scripts of 78897c3; ``make gds a1-eco c2-eco THREADS=4``
+     - ``18_hold`` (three rounds, three delay cells), final, GDS, A1 and C2, each ECO judged in every reading
+     - +0.027 (kit Liberty, A0, A1 and C2), +0.164 (sign-off's)
+     - 0
+     - +0.024 (kit Liberty, delivered SDC; all three)
+     - none
+     - 0 markers, 0 antenna violations in both ECOs
+     - 
+     - s30_s32_two_readings.rst
+   * - s32
+     - run s31's folder at 78897c3; ``make signoff RECORD=1 THREADS=4``
+     - A0, A1 and C2 sign-off with four groups of 3 threads, own checks, hand-off with the read-back bar; 17 passed, 3 failed: the rtl comparison in each whole run (passes alone, 50 to 54 s); record written
+     - +0.164 (sign-off, A0, A1 and C2); +0.027 (read-back, kit Liberty)
+     - 0
+     - +0.066 (sign-off, fast; all three); +0.024 (read-back)
+     - none
+     - 0 markers on A0, A1 and C2
+     - 1.08966e+06 (record)
+     - s30_s32_two_readings.rst

@@ -165,8 +165,10 @@ the mutants check run them there). A1 and C2 keep two survivors of their
 standard draws, 18 and 24, the same mutants with the same arguments.
 
 ``signoff run CONFIG -j 3 --only bench,coverage,mutants`` on commit
-da7daa8, one configuration at a time, and ``--only mutants --seed 2`` on
-A0. "All runs" counts the second bench; "own bench" is what binds at a
+1a4e0e3 (run in a working clone before the commit was brought to main;
+its bench, RTL, cases and sign-off configurations are those of 1a4e0e3,
+whose other change, the flow's, touches none of these checks), one
+configuration at a time, and ``--only mutants --seed 2`` on A0. "All runs" counts the second bench; "own bench" is what binds at a
 release.
 
 .. list-table::

@@ -14,99 +14,120 @@ stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-Release 1.0 is signed off. In a fresh clone, built up to commit c4b5aef in
-steps (see the release section), `make signoff RELEASE=1` (run s28) ended
-`signoff: 20 passed, 0 failed`: the sign-off command gave **SIGNOFF PASS**
-under the release bars on A0 (30 checks), A1 (31) and C2 (31), and every
-own check passed (the floorplan, four-state, scan shift and spare-cell
-SCOAP checks, the views and the hand-off with its read-back and both
-planted faults). Nothing stands in `signoff/pending`. How the run was made
-is in the release section below.
+Release 1.0 (commit c4b5aef, run s28) is signed off. Release 1.1 closes
+the same design in the kit's current cell Liberty as well as in
+sign-off's: the flow, the ECO scripts and the hand-off read-back now judge
+every result in both readings, and a second bench catches more of the
+mutants. Its ordinary sign-off with record (run s32, `make signoff
+RECORD=1`) ended `signoff: 17 passed, 3 failed`. Every check of A0, A1
+and C2 and every own check passed, and the read-back reads at least 0 ns
+on every revision with the kit's Liberty. The sign-off command's rtl
+comparison failed in all three whole runs and passed alone on the same
+databases (50 to 54 s), so each stands in `signoff/pending` under a
+`tool:` row. The release run itself, one `make signoff RELEASE=1` from a
+fresh clone of the release commit, has not been made, so release 1.1 is
+not signed off.
+
+## Releases
+
+| release | commit | run | what changed | status |
+|---|---|---|---|---|
+| 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
+| 1.1 | to be tagged by its release run | s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`) | record run s32: every check but the rtl comparison (`tool:` rows); release run not made |
+
+Release 1.0's commit builds as it did: `git checkout c4b5aef` and `make
+signoff RELEASE=1` need nothing from later commits.
 
 ## Targets and measured results
 
-Figures are from run s28 (the release run, `make signoff RELEASE=1` at c4b5aef) unless the row names another run.
+Figures are from run s32 (`make signoff RECORD=1` at 78897c3, the
+record of release 1.1) unless the row names another run. Setup and hold
+are given in both readings of the cell Liberty: sign-off's (revision
+0.1.3, the sign-off command's figure) and the kit's (revision 0.1.4, the
+read-back of the delivered views, which is what a chip team times).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | s28, bench `workload`, LANES 24 |
-| equalizer latency | at most 12 cycles | 10 | s28, bench `workload` |
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | A0 +0.164 ns, A1 +0.089 ns, C2 +0.115 ns | s28 |
-| hold, fast corner with OCV | slack >= 0 | A0 +0.057 ns, A1 +0.057 ns, C2 +0.057 ns | s28 |
-| setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 | s28 |
-| static IR drop | 3% per rail | A0 VDD 0.098%, VSS 0.108%; A1 VDD 0.098%, VSS 0.108%; C2 VDD 0.098%, VSS 0.108% | s28 |
-| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`; an estimate, from the typical corner alone and activity without glitches) | s28 |
-| utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s28 |
-| outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s28 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s28, floorplan check |
-| late changes | at most 30 spare gates each, metal and via masks only | change 1: 1 gate, change 2: 25 gates; every layer through Contact equal in A1 and C2, planted fault found | s28 |
-| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s28, `make signoff-scan` |
-| DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s28 |
-| global route | no overflow | none after the first route and at the stage's end | s28 |
-| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s28, `make cells` |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control); seed 2 on A0 29 of 30 and 19 of 20 | b1 |
+| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | s32, bench `workload`, LANES 24 |
+| equalizer latency | at most 12 cycles | 10 | s32, bench `workload` |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | sign-off's Liberty: A0 +0.164, A1 +0.164, C2 +0.164 ns; kit's Liberty: +0.027 ns on all three (read-back) | s32 |
+| hold, fast corner with OCV | slack >= 0 | sign-off's Liberty: A0 +0.066, A1 +0.066, C2 +0.066 ns; kit's Liberty: +0.024 ns on all three (read-back, func and shift) | s32 |
+| setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 (sign-off); met in func and shift at slow and fast in the read-back | s32 |
+| static IR drop | 3% per rail | VDD 0.098%, VSS 0.108% on A0, A1 and C2 | s32 |
+| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`; an estimate, from the typical corner alone and activity without glitches) | s32 |
+| utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s32 |
+| outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s32 |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s32, floorplan check |
+| late changes | at most 30 spare gates each, metal and via masks only | change 1: 1 gate, change 2: 27 gates; every layer through Contact equal in A1 and C2, Metal1 to Metal5 and Via1 to Via4 differ, planted faults found | s32 |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s32, `make signoff-scan` |
+| DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s32 |
+| global route | no overflow | none after the first route and at the stage's end | s32 (stages of run s28) |
+| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control, which is what a release counts); seed 2 on A0 29 of 30 and 19 of 20 | b1 |
 | bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1 |
 
 The bench figures come from RTL simulation with the kit's SRAM models.
 Power is the sign-off command's figure at the typical corner on the
 workload's activity.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design, flow and sign-off of commit c4b5aef, whose
-`make signoff RELEASE=1` gave every figure above (run s28). It contains:
+Release 1.1 keeps the RTL, the constraints, the outline and every stage
+of A0 up to `17_shorts` (md5-equal to release 1.0's). What changed:
 
-- A0, the base revision with 186 spare clusters, and the steppings A1
-  (change 1, then change 2) and C2 (change 2 alone), each change as its
-  own RTL patch, bench patch and ECO script in `eco/`. Change 1 takes 1
-  spare and change 2 takes 25. Both steppings change Metal1 to Metal5 and
-  Via1 to Via4 and no other mask.
-- The hand-off, built by `make handoff` into `build/handoff`, one folder a
-  revision: GDS, LEF, the netlist plain and with supply connections, SPEF
-  at the slow and fast corners, SDC for func and shift, Liberty for each
-  mode and corner, the stepping's ECO files and its mask-layer difference
-  with A0, and `SHA256SUMS` over all of them (49 files in run s28).
-  OpenROAD reads back the LEF and the supply netlist, OpenSTA the netlist
-  with the Liberty, SPEF and SDC, and Yosys each Liberty. The integration
-  notes (`doc/integration.rst`) describe them for the chip team.
-- The documents in `doc/`: specification, interface, review table,
-  implementation notes, revision A1 and integration notes.
+- `flow/readings.py` times a routed database in every reading, each in an
+  openroad session of its own (`flow/reading.tcl`): slow and fast, func
+  and shift, the kit's cell Liberty and sign-off's, and at the fast corner
+  the SDC from the constraints and as the hand-off delivers it.
+- `18_hold` puts delay cells on every endpoint below 0.02 ns in any
+  reading, in up to three rounds, and fails when its result reads below 0.
+  On A0 it adds three cells: two before the head of scan chain 6 and one
+  before `u_fft_link.capture_data[13]_reg/D`.
+- The ECO scripts time the drivers that they tap and their own result in
+  every reading and fail on a negative slack or an antenna violation.
+  A tapped driver with less than 0.5 ns of setup slack gets its first
+  inverter beside it, and long connections run through the least-cost
+  chain of single spare inverters with hops of at most 250 um. Change 2
+  takes 27 spares (25 in release 1.0).
+- `make handoff` fails when its read-back, with the kit's Liberty, finds a
+  negative setup or hold slack, and prints each revision's worst slacks.
+- The second bench (`[[extra_bench]]`, runs `clamp`, `burst`, `race` and
+  `wrap`) kills five survivors of the mutant draws and reaches the clamps,
+  the buffer wrap and the scan arm of the reset synchronizer (run b1).
+  The sign-off command counts it for coverage and mutants in ordinary
+  runs, but not at a release, where the figures stay the main bench's
+  (27 of 30 and 19 of 20).
 
-How run s28 was made: the folder was a fresh clone of d14e96f with an
-empty build, where `make gds THREADS=4` built synthesis to GDS (2 h 26 min).
-It was then moved forward with `git merge --ff-only` to 0d8e15c, where
-`make gds a1-eco c2-eco THREADS=4` reran the stages whose flow files had
-changed (`18_hold`, the final stage, the GDS) and built both steppings,
-and then to c4b5aef, which changed only the record and the pending list,
-where `make signoff RELEASE=1` found every stage current and ran the
-sign-off in 32 minutes. No database came from another folder, and every
-stage database has the md5 of the ordinary run s27's. So the run is a
-clean-checkout build of c4b5aef, but not one `make` invocation from a
-clone of that commit. The commits after c4b5aef change documents and the
-dating of the content stamps (503118b, which changes no result).
+The causes of release 1.0's misses are in the implementation notes ("Two
+Liberty readings") and the revision A1 notes; the runs are in
+`runs/s30_s32_two_readings.rst`.
 
-Closed in this release: the per-change ECO scripts and the C2 stepping,
-the hand-off of every revision with read-back, the spare-cell SCOAP check,
-the corrected planned size, review case 6 (the IR store's fixed priority,
-and the corrected hold allowance of the FFT stream with its bench case),
-the explanation of the flow's global-route timing against sign-off
-(implementation notes), the hand-listed hold pin (taken out: the finder
-reads it at +0.064 ns), and the rtl comparison, which failed only in
-whole runs that shared the machine beyond its cores and passed in the
-release run (runs s27 to s29).
+Still to do for release 1.1: one `make signoff RELEASE=1 THREADS=4` from a
+fresh clone of the release commit, with an empty build folder and the
+machine to itself. Release 1.0's took 4 h 07 min that way; the readings
+add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
+script) and the second bench made run s32's sign-off 68 minutes instead
+of 32, so plan on about 5 hours. A release can't pass while the rtl
+comparison fails in the whole run (`signoff/pending`), so that must be
+settled first.
 
-Open and noticed, none in `signoff/pending`:
+Open and noticed:
 
+- The sign-off command's rtl comparison fails in the whole run on A0, A1
+  and C2 and passes alone on the same databases (run s32; `tool:` rows in
+  `signoff/pending`). The stand-in is the command's own check run alone
+  (`make signoff-rtl`, `a1-signoff-rtl`, `c2-signoff-rtl`), which passed.
+  It failed the same way in runs s27 and s29 and passed in release 1.0's
+  run s28. In every failing whole run it ends just after a late
+  gate-level simulation, and here the second bench's coverage made every
+  check late.
 - `make signoff` must have the machine to itself: with other jobs beside
-  it, the rtl comparison failed in every configuration (run s27) where it
-  passed alone on the machine (run s28).
-- Timed with the kit's cell Liberty (revision 0.1.4) instead of the copy
-  that sign-off reads (0.1.3), the delivered views of A1 and C2 read
-  -0.137 ns and -0.111 ns of setup at the slow corner, and every revision
-  -0.003 to -0.005 ns of hold in shift at the fast corner (hand-off
-  read-back of run s28; the integration notes give the table). The flow's
-  own stages read the kit's revision, so they see the same (implementation
-  notes, "Global route timing against sign-off").
+  it, the rtl comparison failed in every configuration (run s27).
+- A0's setup margin in the kit's reading is +0.027 ns (+0.164 ns in
+  sign-off's). The flow's repair stages before `18_hold` (`14_eco`,
+  `15_eco`) still repair in the kit's reading alone, both corners in one
+  session, with the SDC read ahead of the extraction. The kit's revision
+  was the worse reading in every probe, and `18_hold` judges their result.
 - Not checked by the sign-off: the density rules and the kit's extra DRC
   rules (the command leaves them out at this size), metal fill (the GDS has
   none, so the chip's fill must cover the block), the inside of the SRAMs,
@@ -114,13 +135,38 @@ Open and noticed, none in `signoff/pending`:
   `scan_en` at 0 as a timing mode.
 - The cell count is about 1.8 times the first estimate. The planned size
   is corrected in the specification; nothing is cut or padded.
-- Three mutants of the standard draw survive on A0 and two on A1 and C2,
+- Mutants: three of the standard draw survive on A0 and two on A1 and C2,
   above the bars (run b1). The never-reset `term_first` is proved
   equivalent by `scripts/prove_term_first.py`, outside the sign-off; the
-  EQ store's read grant and `rprime`'s load stand with
-  their arguments, as do two of seed 2's survivors
-  (`runs/b1_bench_mutants.rst`). The second bench, which catches the rest,
-  does not count at a release.
+  EQ store's read grant and `rprime`'s load stand with their arguments,
+  as do two of seed 2's survivors (the `ahead == 0` test of `pos_written`
+  and the `tx2_neg` load condition, for which no case was found). See
+  `runs/b1_bench_mutants.rst`.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and sign-off of commit c4b5aef. Its
+`make signoff RELEASE=1` (run s28) ended `signoff: 20 passed, 0 failed`
+with SIGNOFF PASS under the release bars on A0 (30 checks), A1 (31) and C2
+(31), and every own check passed. Its figures in sign-off's reading: setup
++0.164 ns (A0), +0.089 ns (A1), +0.115 ns (C2); hold +0.057 ns on all
+three; static IR drop VDD 0.098%, VSS 0.108%; power 57.92 mW (an
+estimate); utilization 54.6%; spares 2.35% of cell area within 112 um;
+change 1 one spare, change 2 25. Its own read-back with the kit's cell
+Liberty read setup +0.027 ns (A0), -0.137 ns (A1) and -0.111 ns (C2), and
+hold -0.003 ns (A0) and -0.005 ns (A1, C2) in shift at the fast corner.
+Release 1.1 closes those.
+
+How run s28 was made: the folder was a fresh clone of d14e96f with an
+empty build, where `make gds THREADS=4` built synthesis to GDS (2 h 26
+min). It was then moved forward with `git merge --ff-only` to 0d8e15c,
+where `make gds a1-eco c2-eco THREADS=4` reran the stages whose flow files
+had changed and built both steppings, and then to c4b5aef, where `make
+signoff RELEASE=1` found every stage current and ran the sign-off in 32
+minutes. Every stage database has the md5 of the ordinary run s27's. A
+later single invocation from a fresh clone of a23e8be with an empty build
+folder and an idle machine ended the same way (20 passed, 0 failed,
+SIGNOFF PASS on all three) after 4 h 07 min, with the same figures.
 
 ## Tools
 
@@ -147,7 +193,7 @@ and the floorplan check, and ends with `ci: N passed, N failed`.
 | `make a1-eco`, `make c2-eco` | the steppings' ECO scripts on the routed A0 database, with their GDS |
 | `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups side by side, a quarter of the machine's cores each (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps` |
 | `make signoff RELEASE=1` | the same under the release bars (`--release` on every configuration: nothing open, the record compared) |
-| `make handoff` | the hand-off of A0, A1 and C2 in `build/handoff`, every view read back, with the mask-layer differences and `SHA256SUMS` |
+| `make handoff` | the hand-off of A0, A1 and C2 in `build/handoff`, every view read back (a negative setup or hold slack with the kit's cell Liberty fails it), with the mask-layer differences and `SHA256SUMS` |
 | `make views` | A0's views (LEF, netlists, SPEF, SDC, Liberty per mode and corner) |
 | `make spare-scoap` | SCOAP figures of the spare pins (A0's spare flops, the spares that A1 and C2 use) |
 | `make cells` | cells per unit of the synthesized netlist |
@@ -157,9 +203,10 @@ Make variables: `LANES`, `THREADS` (the flow's, 4 by default; runs repeat
 exactly at a fixed count), `SIGNOFF_JOBS` (each group's threads in `make
 signoff`), `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
 first pass), `ROUTE_ECO` (1, the default, puts the route ECO stages before
-the final stage), `GRT_MAX_WIRE_UM`, `HOLD_MARGIN` and `HOLD_SETUP_FLOOR`
-(`18_hold` delays fast-corner endpoints below the first whose slow-corner
-setup slack is above the second), `RECORD` (1 writes the main figures to
+the final stage), `GRT_MAX_WIRE_UM`, `HOLD_MARGIN`, `HOLD_SETUP_FLOOR` and `HOLD_ROUNDS`
+(`18_hold` delays endpoints below the first, 0.02 ns, in any reading whose
+slow-corner setup slack stays above the second, in up to the third's
+rounds), `RECORD` (1 writes the main figures to
 `runs/signoff.csv`, which is then committed) and `RELEASE`.
 
 ## Layout of the repository
