@@ -217,7 +217,7 @@ Spare gates
 -----------
 
 The table gives the spares that the scripts took on the signed-off A0
-database (runs s27 and s28, the same in both). Far pin is the Manhattan
+database of release 1.1 (runs s31 and s32). Far pin is the Manhattan
 distance to the farthest pin that the cell joins. C2 and the change 2 step
 of A1 took the same spares.
 
@@ -259,23 +259,25 @@ of A1 took the same spares.
        load
      - 154, 98, 113, 111, 89
    * - 2
-     - ``spare_078_inv``, ``spare_023_inv``
-     - repeaters of ``floor_hit`` (475 um)
-     - 44, 137
+     - four ``_inv`` (``spare_006``, ``152``, ``176``, ``107``)
+     - repeaters of ``floor_hit`` (475 um), the first beside its flop
+     - 56 to 137
    * - 2
-     - eight ``_inv`` (``spare_052``, ``150``, ``153``, ``075``,
-       ``123``, ``141``, ``147``, ``074``)
+     - eight ``_inv`` (``spare_150``, ``025``, ``057``, ``120``,
+       ``047``, ``044``, ``168``, ``161``)
      - repeaters of ``floor_hit_take`` (1,441 um)
-     - 63 to 200
+     - 59 to 243
    * - 2
-     - ``spare_062_inv``, ``spare_158_inv``
+     - ``spare_130_inv``, ``spare_062_inv``
      - repeaters of ``floor_event_n`` (471 um)
-     - 66, 133
+     - 135, 166
 
-Change 1 takes one gate. Change 2 takes 25 (4 ff, 13 inv, 1 mux, 5 nand,
-2 nor): four flops and nine gates for the logic, and twelve inverters as
-repeaters. The scripts touched 4 nets for change 1 and 62 for change 2. The longest new connection
-is ``floor_hit_take`` (1,441 um): its A0 gate has no load, so the placer
+For a repeater, far pin is the distance from the driver or the repeater
+before it. Change 1 takes one gate. Change 2 takes 27 (4 ff, 15 inv,
+1 mux, 5 nand, 2 nor): four flops and nine gates for the logic, and
+fourteen inverters as repeaters (release 1.0: 25, with twelve). The
+scripts touched 4 nets for change 1 and 67 for change 2. The longest new
+connection is ``floor_hit_take`` (1,441 um): its A0 gate has no load, so the placer
 left it beside the equalizer's valid flops at the east edge.
 
 Spare cells under scan
@@ -331,7 +333,7 @@ Two points of the rule needed a decision:
   !clear``), which takes the same number of spares and leaves no input on
   a tie.
 
-.. list-table:: SCOAP figures of the spare pins (run s28)
+.. list-table:: SCOAP figures of the spare pins (run s32)
    :header-rows: 1
 
    * - design
@@ -344,13 +346,13 @@ Two points of the rule needed a decision:
      - 24 (``spare_004_ff/CLK``)
      - 24 (``spare_004_ff/CLK``)
      - 55 (``spare_138_ff/CLK``)
-   * - A1, 26 connected spares
-     - 78
+   * - A1, 28 connected spares
+     - 78 in run s28 (26 spares)
      - 38 (``spare_019_nor/B``)
      - 44 (``spare_019_nor/Y``)
      - 71 (``spare_085_ff/CLK``)
-   * - C2, 25 connected spares
-     - 75
+   * - C2, 27 connected spares
+     - 75 in run s28 (25 spares)
      - 38 (``spare_019_nor/B``)
      - 44 (``spare_019_nor/Y``)
      - 71 (``spare_085_ff/CLK``)

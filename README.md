@@ -63,8 +63,8 @@ read-back of the delivered views, which is what a chip team times).
 | DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s32 |
 | global route | no overflow | none after the first route and at the stage's end | s32 (stages of run s28) |
 | cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control, which is what a release counts); seed 2 on A0 29 of 30 and 19 of 20 | b1 |
-| bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1 |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control, which is what a release counts); seed 2 on A0 29 of 30 and 19 of 20 (run b1) | b1, s32 (the same figures) |
+| bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1, s32 (the same figures) |
 
 The bench figures come from RTL simulation with the kit's SRAM models.
 Power is the sign-off command's figure at the typical corner on the
