@@ -178,9 +178,9 @@ early: $(B)/5_gplace.odb
 
 # The whole sign-off: the command on A0, the own checks with the hand-off, the A1 stepping and the
 # change-2 stepping. The GDS and both steppings' ECOs are built first, alone, at THREADS. The four groups
-# then run side by side, each step of a group after the one before it, since every configuration's DRC
-# takes about an hour. Every step runs, each step's output goes to build/signoff/steps/STEP.log, and the
-# target fails when the build or any step failed.
+# then run one after another, each with every core, or side by side with SIGNOFF_SIDE_BY_SIDE=1. Every
+# step runs, each step's output goes to build/signoff/steps/STEP.log, and the target fails when the build
+# or any step failed.
 SIGNOFF_A0_STEPS  = signoff-a0 signoff-rtl
 SIGNOFF_OWN_STEPS = views four-state signoff-scan signoff-floorplan spare-scoap handoff handoff-read-fault \
                     handoff-mask-fault
@@ -190,15 +190,24 @@ SIGNOFF_GROUPS    = "$(SIGNOFF_A0_STEPS)" "$(SIGNOFF_OWN_STEPS)" "$(SIGNOFF_A1_S
 SIGNOFF_LOGS      = build/signoff/steps
 
 # THREAD BUDGET
-# Each group gets a quarter of the machine's cores, so that the groups side by side never ask for more
-# than it has. Runs s12 to s23 gave three groups six threads each on 15 cores, and the rtl comparison,
-# about a minute alone, took up to 2,671 s there and failed in five of those whole runs.
+# The rtl comparison, about a minute alone, fails in a whole run whose other checks hold the machine:
+# runs s12 to s23 (three groups of six threads on 15 cores) and s27 to s32 (four groups of a quarter of
+# the cores) failed it in some or all configurations, run s32 in all three once the second bench's
+# coverage had made every check late (gate-level simulation at 3,529 s). A0 alone with 12 threads passed
+# it at 420 s in run s34, so the groups run one after another by default. That is slower: each
+# configuration's DRC ends with single-threaded KLayout decks of about 40 minutes (run s34). Side by side,
+# each group gets a quarter of the cores.
+SIGNOFF_SIDE_BY_SIDE ?= 0
+ifeq ($(SIGNOFF_SIDE_BY_SIDE),1)
 SIGNOFF_JOBS ?= $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n > 0 ? n : 1 )))
+else
+SIGNOFF_JOBS ?= $(shell nproc)
+endif
 
 signoff:
 	@$(MAKE) --no-print-directory gds a1-eco c2-eco || { echo "signoff: the build to GDS or a stepping's ECO failed"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	echo "signoff: four groups side by side, $(SIGNOFF_JOBS) threads each, on $$(nproc) cores"; \
+	echo "signoff: four groups $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),side by side,one after another), $(SIGNOFF_JOBS) threads each, on $$(nproc) cores"; \
 	for group in $(SIGNOFF_GROUPS); do \
 	  ( for step in $$group; do \
 	      echo "=== $$step started $$(date +%H:%M:%S)"; \
@@ -207,7 +216,7 @@ signoff:
 	      else \
 	        echo FAILED > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step FAILED $$(date +%H:%M:%S)"; \
 	      fi; \
-	    done ) & \
+	    done ) $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),&,;) \
 	done; \
 	wait; \
 	passed=0; failed=0; \

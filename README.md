@@ -106,10 +106,15 @@ Still to do for release 1.1: one `make signoff RELEASE=1 THREADS=4` from a
 fresh clone of the release commit, with an empty build folder and the
 machine to itself. Release 1.0's took 4 h 07 min that way; the readings
 add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
-script) and the second bench made run s32's sign-off 68 minutes instead
-of 32, so plan on about 5 hours. A release can't pass while the rtl
-comparison fails in the whole run (`signoff/pending`), so that must be
-settled first.
+script). A release can't pass while the rtl comparison fails in the whole
+run (`signoff/pending`). Side by side, the groups took 68 minutes in run
+s32 and the comparison failed in all three; A0 alone with 12 threads
+passed it at 420 s (run s34). `make signoff` therefore now runs the
+groups one after another with every core, which was not tried as a whole:
+each configuration's DRC holds single-threaded KLayout decks of about 40
+minutes, so the sign-off may take two and a half hours and the release
+run about 5.5 hours. A shorter schedule that keeps each configuration's
+early checks apart is the next thing to try.
 
 Open and noticed:
 
@@ -191,7 +196,7 @@ and the floorplan check, and ends with `ci: N passed, N failed`.
 |---|---|
 | `make gds` | the flow from synthesis to the A0 GDS, one database a stage in `build/harwich_sfn` |
 | `make a1-eco`, `make c2-eco` | the steppings' ECO scripts on the routed A0 database, with their GDS |
-| `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups side by side, a quarter of the machine's cores each (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps` |
+| `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups one after another with every core (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps`; `SIGNOFF_SIDE_BY_SIDE=1` runs the groups side by side with a quarter of the cores each, as runs s27 to s32 did |
 | `make signoff RELEASE=1` | the same under the release bars (`--release` on every configuration: nothing open, the record compared) |
 | `make handoff` | the hand-off of A0, A1 and C2 in `build/handoff`, every view read back (a negative setup or hold slack with the kit's cell Liberty fails it), with the mask-layer differences and `SHA256SUMS` |
 | `make views` | A0's views (LEF, netlists, SPEF, SDC, Liberty per mode and corner) |
@@ -201,7 +206,7 @@ and the floorplan check, and ends with `ci: N passed, N failed`.
 
 Make variables: `LANES`, `THREADS` (the flow's, 4 by default; runs repeat
 exactly at a fixed count), `SIGNOFF_JOBS` (each group's threads in `make
-signoff`), `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
+signoff`), `SIGNOFF_SIDE_BY_SIDE`, `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
 first pass), `ROUTE_ECO` (1, the default, puts the route ECO stages before
 the final stage), `GRT_MAX_WIRE_UM`, `HOLD_MARGIN`, `HOLD_SETUP_FLOOR` and `HOLD_ROUNDS`
 (`18_hold` delays endpoints below the first, 0.02 ns, in any reading whose
