@@ -178,9 +178,10 @@ early: $(B)/5_gplace.odb
 
 # The whole sign-off: the command on A0, the own checks with the hand-off, the A1 stepping and the
 # change-2 stepping. The GDS and both steppings' ECOs are built first, alone, at THREADS. The four groups
-# then run one after another, each with every core, or side by side with SIGNOFF_SIDE_BY_SIDE=1. Every
-# step runs, each step's output goes to build/signoff/steps/STEP.log, and the target fails when the build
-# or any step failed.
+# then run side by side, but by default each command configuration starts only once the one before it
+# has its rtl verdict, and the own checks once C2 has (SIGNOFF_SCHEDULE=staggered); side-by-side starts
+# them all at once. Every step runs, each step's output goes to build/signoff/steps/STEP.log, and the
+# target fails when the build or any step failed.
 SIGNOFF_A0_STEPS  = signoff-a0 signoff-rtl
 SIGNOFF_OWN_STEPS = views four-state signoff-scan signoff-floorplan spare-scoap handoff handoff-read-fault \
                     handoff-mask-fault
@@ -189,34 +190,44 @@ SIGNOFF_C2_STEPS  = c2-eco c2-xor c2-xor-fault c2-signoff c2-signoff-rtl
 SIGNOFF_GROUPS    = "$(SIGNOFF_A0_STEPS)" "$(SIGNOFF_OWN_STEPS)" "$(SIGNOFF_A1_STEPS)" "$(SIGNOFF_C2_STEPS)"
 SIGNOFF_LOGS      = build/signoff/steps
 
-# THREAD BUDGET
+# THREAD BUDGET AND SCHEDULE
 # The rtl comparison, about a minute alone, fails in a whole run whose other checks hold the machine:
 # runs s12 to s23 (three groups of six threads on 15 cores) and s27 to s32 (four groups of a quarter of
 # the cores) failed it in some or all configurations, run s32 in all three once the second bench's
-# coverage had made every check late (gate-level simulation at 3,529 s). A0 alone with 12 threads passed
-# it at 420 s in run s34, so the groups run one after another by default. That is slower: each
-# configuration's DRC ends with single-threaded KLayout decks of about 40 minutes (run s34). Side by side,
-# each group gets a quarter of the cores.
-SIGNOFF_SIDE_BY_SIDE ?= 0
-ifeq ($(SIGNOFF_SIDE_BY_SIDE),1)
+# coverage had made every check late (gate-level simulation at 3,529 s). Run by hand in the staggered
+# order with 12 threads each, A0 passed it at 420 s (run s34), A1 at 445 s beside A0's DRC (run s35), and
+# C2 beside both DRCs (run s36). A configuration's DRC ends with single-threaded KLayout decks of about
+# 40 minutes, so the configurations still overlap there. Side by side, each group gets a quarter of the
+# cores.
+SIGNOFF_SCHEDULE ?= staggered
+ifeq ($(SIGNOFF_SCHEDULE),side-by-side)
 SIGNOFF_JOBS ?= $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n > 0 ? n : 1 )))
+else ifeq ($(SIGNOFF_SCHEDULE),staggered)
+SIGNOFF_JOBS ?= $(shell n=$$(( $$(nproc) - 3 )); echo $$(( n > 0 ? n : 1 )))
 else
-SIGNOFF_JOBS ?= $(shell nproc)
+$(error SIGNOFF_SCHEDULE is staggered or side-by-side, not $(SIGNOFF_SCHEDULE))
 endif
+SIGNOFF_AFTER = $(if $(filter staggered,$(SIGNOFF_SCHEDULE)),a1-signoff=signoff-a0 c2-signoff=a1-signoff views=c2-signoff)
 
 signoff:
 	@$(MAKE) --no-print-directory gds a1-eco c2-eco || { echo "signoff: the build to GDS or a stepping's ECO failed"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	echo "signoff: four groups $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),side by side,one after another), $(SIGNOFF_JOBS) threads each, on $$(nproc) cores"; \
+	echo "signoff: four groups, $(SIGNOFF_SCHEDULE), $(SIGNOFF_JOBS) threads each, on $$(nproc) cores"; \
+	verdict() { grep -qE '^(PASS|FAIL|OPEN) +rtl ' $(SIGNOFF_LOGS)/$$1.log 2>/dev/null || [ -e $(SIGNOFF_LOGS)/$$1.result ]; }; \
 	for group in $(SIGNOFF_GROUPS); do \
 	  ( for step in $$group; do \
+	      for pair in $(SIGNOFF_AFTER); do \
+	        if [ "$${pair%%=*}" = $$step ]; then \
+	          until verdict $${pair#*=}; do sleep 10; done; \
+	        fi; \
+	      done; \
 	      echo "=== $$step started $$(date +%H:%M:%S)"; \
 	      if $(MAKE) --no-print-directory $$step THREADS=$(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	        echo passed > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step passed $$(date +%H:%M:%S)"; \
 	      else \
 	        echo FAILED > $(SIGNOFF_LOGS)/$$step.result; echo "=== $$step FAILED $$(date +%H:%M:%S)"; \
 	      fi; \
-	    done ) $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),&,;) \
+	    done ) & \
 	done; \
 	wait; \
 	passed=0; failed=0; \

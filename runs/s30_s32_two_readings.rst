@@ -219,3 +219,38 @@ machine was not oversubscribed (load average about 9 on 15 cores), so the
            fail outputs: 3 of 105 outputs differ from the RTL: ahb_hrdata[22], ahb_hrdata[27], ahb_hrdata[30]
    SIGNOFF FAIL harwich_sfn (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
    PASS  rtl          6 of 6 items passed, 54 s          (make signoff-rtl, alone)
+
+s34 to s36: the rtl comparison in staggered whole runs
+------------------------------------------------------
+
+The same databases as run s32, each configuration's whole run by hand
+(``signoff run CONFIG -j 12 --out ...``), each started when the one before
+had its rtl verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration, beside it
+     - gate-level simulation ends
+     - rtl
+   * - s34
+     - A0, alone
+     - 258 s
+     - pass, 420 s; the whole run ended SIGNOFF PASS (30 passed) in 51
+       minutes, DRC last (3,093 s)
+   * - s35
+     - A1, beside A0's DRC
+     - 244 s
+     - pass, 445 s
+   * - s36
+     - C2, beside the DRCs of A0 and A1
+     - 290 s
+     - pass, 522 s
+
+So the comparison passes when no other configuration's early checks
+(coverage, mutants, gate-level simulation) share the machine with it. The
+configurations' DRCs, mostly single-threaded KLayout decks, can overlap.
+``make signoff`` now runs this order by default (``SIGNOFF_SCHEDULE``); it
+was tried on a mock of the recipe with dummy steps, not yet as a whole
+sign-off. The ``tool:`` rows stay until a whole ``make signoff`` passes.

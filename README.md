@@ -108,13 +108,12 @@ machine to itself. Release 1.0's took 4 h 07 min that way; the readings
 add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
 script). A release can't pass while the rtl comparison fails in the whole
 run (`signoff/pending`). Side by side, the groups took 68 minutes in run
-s32 and the comparison failed in all three; A0 alone with 12 threads
-passed it at 420 s (run s34). `make signoff` therefore now runs the
-groups one after another with every core, which was not tried as a whole:
-each configuration's DRC holds single-threaded KLayout decks of about 40
-minutes, so the sign-off may take two and a half hours and the release
-run about 5.5 hours. A shorter schedule that keeps each configuration's
-early checks apart is the next thing to try.
+s32 and the comparison failed in all three. Run by hand one after another
+with 12 threads each, each starting when the one before had its rtl
+verdict, A0 passed it at 420 s (run s34), A1 at 445 s beside A0's DRC
+(run s35) and C2 beside both DRCs (run s36, at 522 s); A0's whole run ended SIGNOFF PASS in 51 minutes (run s34). `make signoff` now
+runs that schedule (`SIGNOFF_SCHEDULE=staggered`, the own checks after
+C2's verdict). It has not yet run as one `make signoff`.
 
 Open and noticed:
 
@@ -196,7 +195,7 @@ and the floorplan check, and ends with `ci: N passed, N failed`.
 |---|---|
 | `make gds` | the flow from synthesis to the A0 GDS, one database a stage in `build/harwich_sfn` |
 | `make a1-eco`, `make c2-eco` | the steppings' ECO scripts on the routed A0 database, with their GDS |
-| `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups one after another with every core (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps`; `SIGNOFF_SIDE_BY_SIDE=1` runs the groups side by side with a quarter of the cores each, as runs s27 to s32 did |
+| `make signoff` | the whole sign-off: the GDS and both ECOs first, then four groups (the command on A0 with its rtl check alone; the own checks and the hand-off; A1; C2), each step's output in `build/signoff/steps`. By default A1 starts once A0 has its rtl verdict, C2 once A1 has, and the own checks once C2 has, with all but three cores each; `SIGNOFF_SCHEDULE=side-by-side` starts them together with a quarter of the cores each, as runs s27 to s32 did |
 | `make signoff RELEASE=1` | the same under the release bars (`--release` on every configuration: nothing open, the record compared) |
 | `make handoff` | the hand-off of A0, A1 and C2 in `build/handoff`, every view read back (a negative setup or hold slack with the kit's cell Liberty fails it), with the mask-layer differences and `SHA256SUMS` |
 | `make views` | A0's views (LEF, netlists, SPEF, SDC, Liberty per mode and corner) |
@@ -206,7 +205,7 @@ and the floorplan check, and ends with `ci: N passed, N failed`.
 
 Make variables: `LANES`, `THREADS` (the flow's, 4 by default; runs repeat
 exactly at a fixed count), `SIGNOFF_JOBS` (each group's threads in `make
-signoff`), `SIGNOFF_SIDE_BY_SIDE`, `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
+signoff`), `SIGNOFF_SCHEDULE`, `ALLOW_OVERFLOW` (1 lets a congested global route go on, for a
 first pass), `ROUTE_ECO` (1, the default, puts the route ECO stages before
 the final stage), `GRT_MAX_WIRE_UM`, `HOLD_MARGIN`, `HOLD_SETUP_FLOOR` and `HOLD_ROUNDS`
 (`18_hold` delays endpoints below the first, 0.02 ns, in any reading whose
