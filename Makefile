@@ -196,9 +196,9 @@ SIGNOFF_LOGS      = build/signoff/steps
 # the cores) failed it in some or all configurations, run s32 in all three once the second bench's
 # coverage had made every check late (gate-level simulation at 3,529 s). Run by hand in the staggered
 # order with 12 threads each, A0 passed it at 420 s (run s34), A1 at 445 s beside A0's DRC (run s35), and
-# C2 beside both DRCs (run s36). A configuration's DRC ends with single-threaded KLayout decks of about
-# 40 minutes, so the configurations still overlap there. Side by side, each group gets a quarter of the
-# cores.
+# C2 at 522 s beside both DRCs (run s36). A configuration's DRC ends with single-threaded KLayout decks
+# of about 40 minutes, so the configurations still overlap there. Side by side, each group gets a quarter
+# of the cores.
 SIGNOFF_SCHEDULE ?= staggered
 ifeq ($(SIGNOFF_SCHEDULE),side-by-side)
 SIGNOFF_JOBS ?= $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n > 0 ? n : 1 )))

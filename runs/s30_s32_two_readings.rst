@@ -157,6 +157,10 @@ two more inverters than in release 1.0: ``floor_hit`` gets four (the
 first 56 um from its flop), ``floor_hit_take`` eight, ``floor_event_n``
 two.
 
+``runs/s31_routed.png`` is A0's routed layout of run s31, drawn by
+``scripts/layout_picture.py`` from its GDS. It differs from run s28's
+only in the three delay cells.
+
 s32: sign-off with record
 -------------------------
 
