@@ -104,16 +104,24 @@ Liberty readings") and the revision A1 notes; the runs are in
 
 Still to do for release 1.1: one `make signoff RELEASE=1 THREADS=4` from a
 fresh clone of the release commit, with an empty build folder and the
-machine to itself. Release 1.0's took 4 h 07 min that way; the readings
+machine to itself. Release 1.0's took 4 h 07 min that way. The readings
 add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
-script). A release can't pass while the rtl comparison fails in the whole
-run (`signoff/pending`). Side by side, the groups took 68 minutes in run
-s32 and the comparison failed in all three. Run by hand one after another
-with 12 threads each, each starting when the one before had its rtl
-verdict, A0 passed it at 420 s (run s34), A1 at 445 s beside A0's DRC
-(run s35) and C2 beside both DRCs (run s36, at 522 s); A0's whole run ended SIGNOFF PASS in 51 minutes (run s34). `make signoff` now
-runs that schedule (`SIGNOFF_SCHEDULE=staggered`, the own checks after
-C2's verdict). It has not yet run as one `make signoff`.
+script), so plan on about 4.5 hours.
+
+A release can't pass while the rtl comparison fails in the whole run
+(`signoff/pending`). Side by side, the groups took 68 minutes in run s32
+and the comparison failed in all three. The configurations were then run
+by hand with 12 threads each, each starting when the one before had its
+rtl verdict:
+
+- A0 passed it at 420 s (run s34), and its whole run ended SIGNOFF PASS
+  in 51 minutes.
+- A1 passed it at 445 s beside A0's DRC (run s35).
+- C2 passed it at 522 s beside both DRCs (run s36).
+
+`make signoff` now runs that schedule (`SIGNOFF_SCHEDULE=staggered`, with
+the own checks after C2's verdict). It has not yet run as one `make
+signoff`.
 
 Open and noticed:
 
