@@ -361,10 +361,11 @@ Open items
 ----------
 
 Nothing stands in ``signoff/pending``. The sign-off command's RTL
-comparison failed in whole runs that shared the machine with other jobs
-(run s27 on the current database, after about 4,300 s) and passed in the
-release run, which had the machine to itself (run s28, 1,397 to 1,490 s).
-``make signoff`` should therefore not share the machine.
+comparison failed in whole runs whose other checks held the machine (runs
+s27 and s32) and passed when each configuration's early checks ran alone
+(runs s28 and s34 to s36). ``make signoff`` therefore starts each
+configuration once the one before has its RTL verdict, and should not
+share the machine.
 
 The read-back of release 1.1's hand-off (run s32) times the delivered
 netlist, SPEF and SDC with the kit's cell Liberty (revision 0.1.4). Every

@@ -550,7 +550,7 @@ own reports at the slow corner unless the column says otherwise. A record
      - s30_s32_two_readings.rst
    * - s34 to s36
      - run s31's folder at 78897c3; ``signoff run`` on A0, then A1 once A0 had its rtl verdict, then C2 once A1 had, 12 threads each
-     - rtl passes at 420, 445 and 522 s; A0's whole run SIGNOFF PASS (30 passed, 51 min)
+     - rtl passes at 420, 445 and 522 s; SIGNOFF PASS on A0 (30 passed, 51 min), A1 (31, 55 min) and C2 (31, 57 min)
      - +0.164 (sign-off)
      - 0
      - +0.066

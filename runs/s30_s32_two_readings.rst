@@ -246,15 +246,18 @@ had its rtl verdict:
    * - s35
      - A1, beside A0's DRC
      - 244 s
-     - pass, 445 s
+     - pass, 445 s; SIGNOFF PASS (31 passed) in 55 minutes, DRC last
+       (3,274 s)
    * - s36
      - C2, beside the DRCs of A0 and A1
      - 290 s
-     - pass, 522 s
+     - pass, 522 s; SIGNOFF PASS (31 passed) in 57 minutes, DRC last
+       (3,426 s)
 
 So the comparison passes when no other configuration's early checks
 (coverage, mutants, gate-level simulation) share the machine with it. The
 configurations' DRCs, mostly single-threaded KLayout decks, can overlap.
 ``make signoff`` now runs this order by default (``SIGNOFF_SCHEDULE``); it
 was tried on a mock of the recipe with dummy steps, not yet as a whole
-sign-off. The ``tool:`` rows stay until a whole ``make signoff`` passes.
+sign-off. With the three whole runs passing, the ``tool:`` rows of run
+s32 left ``signoff/pending``.

@@ -23,17 +23,19 @@ RECORD=1`) ended `signoff: 17 passed, 3 failed`. Every check of A0, A1
 and C2 and every own check passed, and the read-back reads at least 0 ns
 on every revision with the kit's Liberty. The sign-off command's rtl
 comparison failed in all three whole runs and passed alone on the same
-databases (50 to 54 s), so each stands in `signoff/pending` under a
-`tool:` row. The release run itself, one `make signoff RELEASE=1` from a
-fresh clone of the release commit, has not been made, so release 1.1 is
-not signed off.
+databases (50 to 54 s). Run one configuration after another, each
+starting once the one before had its rtl verdict, the whole runs of A0,
+A1 and C2 ended SIGNOFF PASS (runs s34 to s36), and `make signoff` now
+runs in that order. The release run itself, one `make signoff RELEASE=1`
+from a fresh clone of the release commit, has not been made, so release
+1.1 is not signed off.
 
 ## Releases
 
 | release | commit | run | what changed | status |
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
-| 1.1 | to be tagged by its release run | s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`) | record run s32: every check but the rtl comparison (`tool:` rows); release run not made |
+| 1.1 | to be tagged by its release run | s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`) | record run s32: every check but the rtl comparison, which passed in the staggered whole runs s34 to s36 (SIGNOFF PASS on A0, A1, C2); release run not made |
 
 Release 1.0's commit builds as it did: `git checkout c4b5aef` and `make
 signoff RELEASE=1` need nothing from later commits.
@@ -115,24 +117,26 @@ by hand with 12 threads each, each starting when the one before had its
 rtl verdict:
 
 - A0 passed it at 420 s (run s34), and its whole run ended SIGNOFF PASS
-  in 51 minutes.
-- A1 passed it at 445 s beside A0's DRC (run s35).
-- C2 passed it at 522 s beside both DRCs (run s36).
+  (30 checks) in 51 minutes.
+- A1 passed it at 445 s beside A0's DRC (run s35), and its whole run
+  ended SIGNOFF PASS (31) in 55 minutes.
+- C2 passed it at 522 s beside both DRCs (run s36), and its whole run
+  ended SIGNOFF PASS (31) in 57 minutes.
 
 `make signoff` now runs that schedule (`SIGNOFF_SCHEDULE=staggered`, with
-the own checks after C2's verdict). It has not yet run as one `make
-signoff`.
+the own checks after C2's verdict), and the `tool:` rows have left
+`signoff/pending`. The schedule has not yet run as one `make signoff`.
 
 Open and noticed:
 
-- The sign-off command's rtl comparison fails in the whole run on A0, A1
-  and C2 and passes alone on the same databases (run s32; `tool:` rows in
-  `signoff/pending`). The stand-in is the command's own check run alone
-  (`make signoff-rtl`, `a1-signoff-rtl`, `c2-signoff-rtl`), which passed.
-  It failed the same way in runs s27 and s29 and passed in release 1.0's
-  run s28. In every failing whole run it ends just after a late
-  gate-level simulation, and here the second bench's coverage made every
-  check late.
+- The sign-off command's rtl comparison failed in every whole run of run
+  s32 (four groups side by side) and passed alone on the same databases
+  (`make signoff-rtl`, `a1-signoff-rtl`, `c2-signoff-rtl`, 50 to 54 s).
+  In every failing whole run it ends just after a late gate-level
+  simulation, and in run s32 the second bench's coverage made every check
+  late. In the staggered runs s34 to s36 it passed on all three, so
+  nothing stands in `signoff/pending`, but the staggered `make signoff`
+  is untried as one invocation.
 - `make signoff` must have the machine to itself: with other jobs beside
   it, the rtl comparison failed in every configuration (run s27).
 - A0's setup margin in the kit's reading is +0.027 ns (+0.164 ns in
