@@ -558,3 +558,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers
      - 
      - s30_s32_two_readings.rst
+   * - u1
+     - 67eb770 RTL, the case of the next commit
+     - ``corr_bank`` alone in Icarus: ``make corr-command`` passes (14 s) and fails on seed 2's mutant 105; the four-state check on the shared runner passes and fails on an X ``fe_ready``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b1_bench_mutants.rst

@@ -91,10 +91,13 @@ Survivors
        the second correlation still reads it
    * - seed 2, 105
      - ``cmd_take`` inverted as the load condition of ``corr_bank.tx2_neg``
-     - surviving, argued below; no case can fail on it
+     - survives the sign-off's benches (argued below: no case at the
+       block's ports can fail on it); caught by the unit case
+       ``corr-command`` (run u1 below)
 
-The arguments for the four that stand. None was decided by a proof, so each
-stays a survivor.
+The arguments for the three that stand, and for 105 at the block's ports.
+None was decided by a proof, so each of 18, 24 and seed 2's 12 stays a
+survivor.
 
 - 18: the equalizer asks for H only between ``h_done`` (all of the frame's
   H written) and the frame's last Y, and ``fft_link`` writes the next
@@ -124,7 +127,8 @@ stays a survivor.
   pass C and the context take the same ``tx2_sign_load``. This mutant
   touches the sign that change 1 alters, so a failing case was wanted; we
   found none, and the argument says that none exists at the ports. Applied
-  by hand to A1's RTL, it passes all sixteen runs of the A1 bench.
+  by hand to A1's RTL, it passes all sixteen runs of the A1 bench. The
+  unit case ``corr-command`` (run u1 below) tests the port itself.
 
 Hand runs
 ---------
@@ -229,6 +233,53 @@ Not run
   (clamp), 4.1 s (burst), 2.1 s (race) and 9.0 s (wrap) each. The final
   netlist was not tried.
 - The seed-2 draw on A1 and C2.
-- Proofs for 18, seed 2's 12 and 105: each depends on how other units
+- Proofs for 18 and seed 2's 12: each depends on how other units
   sequence their requests, and no proof of that scope was tried. The proof
   for 24 is described above; its script is not in the repository.
+
+u1: a unit case for mutant 105
+------------------------------
+
+The block's bench drives only the ports, so a check on ``corr_bank``'s
+command port cannot sit inside the main bench. ``tests/corr_command_tb.sv``
+runs ``corr_bank`` alone, in Icarus with the kit's SRAM and cell models
+(``scripts/corr_command.py``, the runner ``scripts/unit_bench.py`` that the
+four-state check now also uses). Two instances run the same four commands
+(``{passc, bank, tx2_neg, base}`` = (0, 0, 0, 160), (0, 1, 1, 4904),
+(1, 0, 0, 2602), (1, 1, 1, 40)) against stateless memories (a grant with
+every request, data four cycles later, a function of the address). Unit 0
+presents each next command in the cycle after the handshake, so it waits
+at the port while the current one runs; unit 1 presents it five cycles
+after ``done``, as ``frame_ctrl`` does. The command port is a valid/ready
+link inside the block and takes its fields at the handshake, by the rule
+that the block's own links follow (interface description, "Valid/ready
+links"), so each command's signature of reads, writes, write data and
+``done``, cycle for cycle from its handshake, must be the same in both.
+The TX2 sign alternates, so every waiting command carries the other sign.
+The case is a make target (``make corr-command``), a CI step and one of
+``make signoff``'s own checks. It is not part of the sign-off command's
+mutant count, which runs only the block's benches; the figures of run b1
+stay as they are.
+
+Hand run on commit 67eb770's RTL with the mutant applied to a copy of
+``rtl/corr_bank.sv`` outside the repository (``--replace``):
+
+::
+
+    $ python3 scripts/corr_command.py --replace rtl/corr_bank.sv=COPY
+    command 0: unit 0 9237 cycles, signature 9286d394; unit 1 9237 cycles, signature 09e1691c
+    MISMATCH command 0: a waiting command changed the running one
+    ...
+    command 3: unit 0 4660 cycles, signature b3d3473c; unit 1 4660 cycles, signature b3d3473c
+    CORR-COMMAND FAIL 3 errors in 4 commands
+    corr_command: FAIL: the bench reported a failure
+
+On the RTL: ``CORR-COMMAND PASS 4 commands, each the same with and without
+a waiting command``, in 14 s. Command 3 matches under the mutant because
+no command waits behind it. ``corr_bank`` is the same in A1 and C2 (metal
+changes of A0), so the case applies to all three revisions.
+
+The four-state check, moved onto the shared runner, was run again: it
+passes on the RTL (0.7 s) and fails on a copy of ``ingest.sv`` whose
+``fe_ready`` register loads X (``FOUR-STATE FAIL at 154.2 ns:
+fe_ready=x``).

@@ -155,9 +155,11 @@ Open and noticed:
   above the bars (run b1). The never-reset `term_first` is proved
   equivalent by `scripts/prove_term_first.py`, outside the sign-off; the
   EQ store's read grant and `rprime`'s load stand with their arguments,
-  as do two of seed 2's survivors (the `ahead == 0` test of `pos_written`
-  and the `tx2_neg` load condition, for which no case was found). See
-  `runs/b1_bench_mutants.rst`.
+  as does seed 2's `ahead == 0` test of `pos_written`. Seed 2's `tx2_neg`
+  load condition survives the block's benches (no case at the ports can
+  reach it) and is caught by the unit case `make corr-command`, which runs
+  `corr_bank` alone and is a CI step and an own check of `make signoff`
+  (run u1). See `runs/b1_bench_mutants.rst`.
 
 ## Release 1.0
 
@@ -196,7 +198,8 @@ package registries.
 
     make ci
 
-This runs the model tests, the four-state check, `signoff run
+This runs the model tests, the four-state check, the `corr_bank` command
+case, `signoff run
 signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, `signoff run --early` on the placed database
 and the floorplan check, and ends with `ci: N passed, N failed`.
