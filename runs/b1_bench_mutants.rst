@@ -275,7 +275,9 @@ Hand run on commit 67eb770's RTL with the mutant applied to a copy of
     corr_command: FAIL: the bench reported a failure
 
 On the RTL: ``CORR-COMMAND PASS 4 commands, each the same with and without
-a waiting command``, in 14 s. Command 3 matches under the mutant because
+a waiting command``, in 14 s. CI (``.ci/run`` in a fresh clone of f335f42,
+empty ``HOME``, 8 threads) ended ``ci: 7 passed, 0 failed`` in 5 min 37 s;
+the new step adds its 14 s. Command 3 matches under the mutant because
 no command waits behind it. ``corr_bank`` is the same in A1 and C2 (metal
 changes of A0), so the case applies to all three revisions.
 
