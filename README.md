@@ -108,7 +108,10 @@ Still to do for release 1.1: one `make signoff RELEASE=1 THREADS=4` from a
 fresh clone of the release commit, with an empty build folder and the
 machine to itself. Release 1.0's took 4 h 07 min that way. The readings
 add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
-script), so plan on about 4.5 hours.
+script), so plan on about 4.5 hours. That run (s37) was started from a
+fresh clone of f335f42 with an empty build folder and the machine to
+itself, at THREADS 4: A0's GDS came after 3 h 11 min, A1's ECO took 34
+minutes, and the sign-off was still to come when this was written.
 
 A release can't pass while the rtl comparison fails in the whole run
 (`signoff/pending`). Side by side, the groups took 68 minutes in run s32
