@@ -13,8 +13,10 @@ in three delay cells of A0 and two more spare inverters in change 2;
 figures that these move come from run s32, release 1.1's sign-off with
 record, and the others from run s28, the release run of release 1.0 (a
 fresh clone, ``make signoff RELEASE=1`` with SIGNOFF PASS on A0, A1 and
-C2). Each figure names its run. Release 1.1's own release run has not
-been made yet.
+C2). Each figure names its run. Release 1.1's own release run, s37 (a
+fresh clone of f335f42, ``make signoff RELEASE=1``, SIGNOFF PASS on A0,
+A1 and C2), gave the same sign-off figures and the same read-back as run
+s32.
 
 Hand-off files
 --------------
@@ -363,11 +365,12 @@ Open items
 Nothing stands in ``signoff/pending``. The sign-off command's RTL
 comparison failed in whole runs whose other checks held the machine (runs
 s27 and s32) and passed when each configuration's early checks ran alone
-(runs s28 and s34 to s36). ``make signoff`` therefore starts each
+(runs s28, s34 to s36 and s37). ``make signoff`` therefore starts each
 configuration once the one before has its RTL verdict, and should not
 share the machine.
 
-The read-back of release 1.1's hand-off (run s32) times the delivered
+The read-back of release 1.1's hand-off (runs s32 and s37, the same to
+the ps) times the delivered
 netlist, SPEF and SDC with the kit's cell Liberty (revision 0.1.4). Every
 revision reads at least 0 ns in both modes at both corners:
 

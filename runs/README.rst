@@ -568,3 +568,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - b1_bench_mutants.rst
+   * - s37
+     - fresh clone of f335f42, empty build; ``make signoff RELEASE=1 THREADS=4``, the machine otherwise idle
+     - synthesis to GDS, A1 and C2, sign-off under the release bars, own checks, hand-off: 21 passed, 0 failed in 5 h 01 min; SIGNOFF PASS on A0 (29), A1 (30), C2 (30), lock not applicable (clone not beside the limits; passed alone on the main checkout); read-back at least 0 everywhere (setup +0.027, hold +0.024)
+     - +0.164 (sign-off)
+     - 0
+     - +0.066
+     - none
+     - 0 markers
+     - 1.08966e+06
+     - s37_release_1_1.rst

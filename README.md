@@ -14,57 +14,54 @@ stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-Release 1.0 (commit c4b5aef, run s28) is signed off. Release 1.1 closes
-the same design in the kit's current cell Liberty as well as in
-sign-off's: the flow, the ECO scripts and the hand-off read-back now judge
-every result in both readings, and a second bench catches more of the
-mutants. Its ordinary sign-off with record (run s32, `make signoff
-RECORD=1`) ended `signoff: 17 passed, 3 failed`. Every check of A0, A1
-and C2 and every own check passed, and the read-back reads at least 0 ns
-on every revision with the kit's Liberty. The sign-off command's rtl
-comparison failed in all three whole runs and passed alone on the same
-databases (50 to 54 s). Run one configuration after another, each
-starting once the one before had its rtl verdict, the whole runs of A0,
-A1 and C2 ended SIGNOFF PASS (runs s34 to s36), and `make signoff` now
-runs in that order. The release run itself, one `make signoff RELEASE=1`
-from a fresh clone of the release commit, has not been made, so release
-1.1 is not signed off.
+Release 1.1 (commit f335f42, run s37) is signed off. It closes the
+same design in the kit's current cell Liberty as well as in sign-off's:
+the flow, the ECO scripts and the hand-off read-back judge every result in
+both readings, a second bench and a unit case catch more of the mutants,
+and the read-back of every revision reads at least 0 ns with the kit's
+Liberty. Its release run, one `make signoff RELEASE=1 THREADS=4` from a
+fresh clone of f335f42 with an empty build folder and the machine to
+itself, ended `signoff: 21 passed, 0 failed` after 5 h 01 min, with
+SIGNOFF PASS under the release bars on A0, A1 and C2. Release 1.0
+(commit c4b5aef, run s28) stays buildable as it was.
 
 ## Releases
 
 | release | commit | run | what changed | status |
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
-| 1.1 | to be tagged by its release run | s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`) | record run s32: every check but the rtl comparison, which passed in the staggered whole runs s34 to s36 (SIGNOFF PASS on A0, A1, C2); release run not made |
+| 1.1 | f335f42 (tag `release-1.1`) | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`); unit case `corr-command`; `make signoff` staggered | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2, read-back at least 0 on every revision, mode and corner |
 
 Release 1.0's commit builds as it did: `git checkout c4b5aef` and `make
 signoff RELEASE=1` need nothing from later commits.
 
 ## Targets and measured results
 
-Figures are from run s32 (`make signoff RECORD=1` at 78897c3, the
-record of release 1.1) unless the row names another run. Setup and hold
+Figures are from run s37 (`make signoff RELEASE=1` from a fresh clone of
+f335f42, the release run of release 1.1) unless the row names another
+run; they equal those of run s32 (`make signoff RECORD=1` at 78897c3, the
+record). Setup and hold
 are given in both readings of the cell Liberty: sign-off's (revision
 0.1.3, the sign-off command's figure) and the kit's (revision 0.1.4, the
 read-back of the delivered views, which is what a chip team times).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | s32, bench `workload`, LANES 24 |
-| equalizer latency | at most 12 cycles | 10 | s32, bench `workload` |
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | sign-off's Liberty: A0 +0.164, A1 +0.164, C2 +0.164 ns; kit's Liberty: +0.027 ns on all three (read-back) | s32 |
-| hold, fast corner with OCV | slack >= 0 | sign-off's Liberty: A0 +0.066, A1 +0.066, C2 +0.066 ns; kit's Liberty: +0.024 ns on all three (read-back, func and shift) | s32 |
-| setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 (sign-off); met in func and shift at slow and fast in the read-back | s32 |
-| static IR drop | 3% per rail | VDD 0.098%, VSS 0.108% on A0, A1 and C2 | s32 |
-| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`; an estimate, from the typical corner alone and activity without glitches) | s32 |
-| utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s32 |
-| outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s32 |
-| spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s32, floorplan check |
-| late changes | at most 30 spare gates each, metal and via masks only | change 1: 1 gate, change 2: 27 gates; every layer through Contact equal in A1 and C2, Metal1 to Metal5 and Via1 to Via4 differ, planted faults found | s32 |
-| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s32, `make signoff-scan` |
-| DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s32 |
-| global route | no overflow | none after the first route and at the stage's end | s32 (stages of run s28) |
-| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` |
+| throughput, two iterations | one frame per 75,000 cycles | 75,000 (`FIGURE frame_cycles`) | s37, bench `workload`, LANES 24 |
+| equalizer latency | at most 12 cycles | 10 | s37, bench `workload` |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | sign-off's Liberty: A0 +0.164, A1 +0.164, C2 +0.164 ns; kit's Liberty: +0.027 ns on all three (read-back) | s37 |
+| hold, fast corner with OCV | slack >= 0 | sign-off's Liberty: A0 +0.066, A1 +0.066, C2 +0.066 ns; kit's Liberty: +0.024 ns on all three (read-back, func and shift) | s37 |
+| setup and hold, every mode and corner | no violation | met in func and shift at slow, typical and fast on A0, A1 and C2 (sign-off); met in func and shift at slow and fast in the read-back | s37 |
+| static IR drop | 3% per rail | VDD 0.098%, VSS 0.108% on A0, A1 and C2 | s37 |
+| power on the workload | (reported) | A0 57.92 mW, A1 57.92 mW, C2 57.92 mW (typical corner, `test=workload`; an estimate, from the typical corner alone and activity without glitches) | s37 |
+| utilization, routed | 56% | 54.6% (floorplan check on `final.odb`) of the frozen core, sized for 55.9% from run d2's 1,115,720 um2 | s37 |
+| outline | 1.4:1; die at most 3,626,600 um2 (frozen at RTL freeze) | core 2,226.72 x 1,591.38 um (1.399), die 2,246.88 x 1,614.06 um, 3,626,599 um2 | s37 |
+| spare cells | 2 to 3% of cell area, within 150 um | 2.35% of cell area, every cell within 112 um of a cluster | s37, floorplan check |
+| late changes | at most 30 spare gates each, metal and via masks only | change 1: 1 gate, change 2: 27 gates; every layer through Contact equal in A1 and C2, Metal1 to Metal5 and Via1 to Via4 differ, planted faults found | s37 |
+| scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s37, `make signoff-scan` |
+| DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s37 |
+| global route | no overflow | none after the first route and at the stage's end | s37 |
+| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` (synthesis count also in s37) |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control, which is what a release counts); seed 2 on A0 29 of 30 and 19 of 20 (run b1) | b1, s32 (the same figures) |
 | bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1, s32 (the same figures) |
 
@@ -104,42 +101,33 @@ The causes of release 1.0's misses are in the implementation notes ("Two
 Liberty readings") and the revision A1 notes; the runs are in
 `runs/s30_s32_two_readings.rst`.
 
-Still to do for release 1.1: one `make signoff RELEASE=1 THREADS=4` from a
-fresh clone of the release commit, with an empty build folder and the
-machine to itself. Release 1.0's took 4 h 07 min that way. The readings
-add about 25 minutes (three rounds of `18_hold`, two readings in each ECO
-script), so plan on about 4.5 hours. That run (s37) was started from a
-fresh clone of f335f42 with an empty build folder and the machine to
-itself, at THREADS 4: A0's GDS came after 3 h 11 min, A1's ECO took 34
-minutes, and the sign-off was still to come when this was written.
+The release run s37 (`runs/s37_release_1_1.rst`) took 5 h 01 min: A0's
+GDS after 3 h 11 min, both steppings after 4 h 01 min, and the sign-off of
+A0, A1 and C2 in the staggered order, the own checks and the hand-off in
+the last hour. The rtl comparison passed in all three whole runs (522, 641
+and 555 s). In sign-off's reading setup is +0.164 ns and hold +0.066 ns
+on A0, A1 and C2; in the read-back with the kit's Liberty setup is +0.027
+ns and hold +0.024 ns on all three. The clone did not sit beside the
+locked limits, so the lock check was not applicable in that run (A0 29
+checks, A1 and C2 30); run right after on the main checkout at the same
+sign-off files, `signoff run --only lock` passed on all three.
 
-A release can't pass while the rtl comparison fails in the whole run
-(`signoff/pending`). Side by side, the groups took 68 minutes in run s32
-and the comparison failed in all three. The configurations were then run
-by hand with 12 threads each, each starting when the one before had its
-rtl verdict:
-
-- A0 passed it at 420 s (run s34), and its whole run ended SIGNOFF PASS
-  (30 checks) in 51 minutes.
-- A1 passed it at 445 s beside A0's DRC (run s35), and its whole run
-  ended SIGNOFF PASS (31) in 55 minutes.
-- C2 passed it at 522 s beside both DRCs (run s36), and its whole run
-  ended SIGNOFF PASS (31) in 57 minutes.
-
-`make signoff` now runs that schedule (`SIGNOFF_SCHEDULE=staggered`, with
-the own checks after C2's verdict), and the `tool:` rows have left
-`signoff/pending`. The schedule has not yet run as one `make signoff`.
+Before it, the rtl comparison had failed in the side-by-side whole runs of
+run s32 and passed when the configurations were run by hand one after
+another (runs s34 to s36, SIGNOFF PASS on A0, A1 and C2); `make signoff`
+runs that staggered schedule (`SIGNOFF_SCHEDULE=staggered`), and run s37
+is its first run as one invocation.
 
 Open and noticed:
 
 - The sign-off command's rtl comparison failed in every whole run of run
   s32 (four groups side by side) and passed alone on the same databases
-  (`make signoff-rtl`, `a1-signoff-rtl`, `c2-signoff-rtl`, 50 to 54 s).
-  In every failing whole run it ends just after a late gate-level
-  simulation, and in run s32 the second bench's coverage made every check
-  late. In the staggered runs s34 to s36 it passed on all three, so
-  nothing stands in `signoff/pending`, but the staggered `make signoff`
-  is untried as one invocation.
+  (50 to 54 s). In every failing whole run it ended just after a late
+  gate-level simulation. In the staggered schedule it passed in runs s34
+  to s36 and s37, so nothing stands in `signoff/pending`; the side-by-side
+  schedule is kept only as an option.
+- A release run must be cloned beside the locked limits for the lock
+  check to apply; run s37's was not (see above).
 - `make signoff` must have the machine to itself: with other jobs beside
   it, the rtl comparison failed in every configuration (run s27).
 - A0's setup margin in the kit's reading is +0.027 ns (+0.164 ns in
