@@ -30,7 +30,7 @@ SIGNOFF PASS under the release bars on A0, A1 and C2. Release 1.0
 | release | commit | run | what changed | status |
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
-| 1.1 | f335f42 (tag `release-1.1`) | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`); unit case `corr-command`; `make signoff` staggered | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2, read-back at least 0 on every revision, mode and corner |
+| 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`); unit case `corr-command`; `make signoff` staggered | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2, read-back at least 0 on every revision, mode and corner |
 
 Release 1.0's commit builds as it did: `git checkout c4b5aef` and `make
 signoff RELEASE=1` need nothing from later commits.
