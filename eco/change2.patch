@@ -63,14 +63,14 @@ diff -ruN a/rtl/cdc_bridge.sv b/rtl/cdc_bridge.sv
    output logic        c_status_clear
  );
  
-@@ -147,7 +148,19 @@
+@@ -175,7 +176,19 @@
      end
    end
  
--  assign h_status = {status_raw[17:16] & {2{!clear_mask}}, status_raw[15:0]};
+-  assign h_status = {status_raw[17:16] & {2{!clear_wait}}, status_raw[15:0]};
 +  // FLOOR_SEEN crosses alone through its own synchronizer and reads under the same mask as HOLD and
-+  // SOF_LOST. The core clears it in the cycle in which it takes the clear, before it sends the first
-+  // snapshot with the new toggle, so a cleared bit never reads set again.
++  // SOF_LOST. The core clears it in the cycle in which it takes the clear, before it captures the first
++  // snapshot with the new count, so a cleared bit never reads set again.
 +  logic floor_seen_sync;
 +
 +  sync_2ff u_floor_seen_sync (
@@ -80,7 +80,7 @@ diff -ruN a/rtl/cdc_bridge.sv b/rtl/cdc_bridge.sv
 +    .q     (floor_seen_sync)
 +  );
 +
-+  assign h_status = {floor_seen_sync & !clear_mask, status_raw[17:16] & {2{!clear_mask}}, status_raw[15:0]};
++  assign h_status = {floor_seen_sync & !clear_wait, status_raw[17:16] & {2{!clear_wait}}, status_raw[15:0]};
  
    // CLK SIDE
  

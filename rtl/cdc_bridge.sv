@@ -29,6 +29,16 @@ module cdc_bridge (
   localparam logic [2:0] HCLK_SETTLE = 3'd7;
   localparam logic [3:0] CLK_SETTLE  = 4'd15;
 
+  localparam int CLEAR_BITS = 4;
+
+  function automatic logic [CLEAR_BITS-1:0] gray_next(input logic [CLEAR_BITS-1:0] gray);
+    logic [CLEAR_BITS-1:0] binary;
+    for (int index = 0; index < CLEAR_BITS; index++)
+      binary[index] = ^(gray >> index);
+    binary = binary + 1'b1;
+    return binary ^ (binary >> 1);
+  endfunction
+
   // HCLK SIDE
 
   // settle after ahb_hresetn
@@ -93,14 +103,12 @@ module cdc_bridge (
   end
 
   // status capture
-  logic        status_req_sync;
-  logic        status_ack;
-  logic        status_take;
-  logic        status_fresh;
-  logic [18:0] status_bundle;
-  logic [17:0] status_raw;
-  logic        status_tag;
-  logic        c_status_req;
+  logic                   status_req_sync;
+  logic                   status_ack;
+  logic                   status_take;
+  logic [CLEAR_BITS+17:0] status_bundle;
+  logic [17:0]            status_raw;
+  logic                   c_status_req;
 
   sync_2ff u_status_req_sync (
     .clk   (ahb_hclk),
@@ -113,41 +121,61 @@ module cdc_bridge (
 
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      status_ack   <= 1'b0;
-      status_fresh <= 1'b0;
-      status_tag   <= 1'b0;
-      status_raw   <= '0;
+      status_ack <= 1'b0;
+      status_raw <= '0;
     end else if (status_take) begin
-      status_ack   <= status_req_sync;
-      status_fresh <= 1'b1;
-      {status_tag, status_raw} <= status_bundle;
+      status_ack <= status_req_sync;
+      status_raw <= status_bundle[17:0];
     end
   end
 
   // status clear
-  // One clear is in flight at a time, and every snapshot carries the clear toggle that the core had seen.
-  // HOLD and SOF_LOST read as zero from the STATUS write until a snapshot taken after the core cleared
-  // them arrives. A clear is also sent after every ahb_hresetn, which is what STATUS's reset value says.
-  logic clear_tgl;
-  logic clear_pending;
-  logic clear_send;
-  logic clear_mask;
+  // Every STATUS write steps a Gray count that the core synchronizes bit by bit, so a clear never waits
+  // for the one before it. The count steps at most once per hclk cycle, so every sample that the core
+  // takes is one of two neighbouring counts. Each snapshot carries the count that the core had applied,
+  // and HOLD and SOF_LOST read as zero from the write until a snapshot with the current count arrives.
+  // A snapshot is captured after the take before last (a core reset can make hclk take the held one
+  // twice), so the steps that its tag can miss are those made since then. The tag is trusted only while
+  // each of those two intervals holds fewer than seven steps, which keeps every miss below the count's
+  // period of 16, also for a snapshot held through a core reset and for the first two after ahb_hresetn.
+  // A clear is also sent after every ahb_hresetn, which is what STATUS's reset value says.
+  logic [CLEAR_BITS-1:0] clear_count;
+  logic [2:0]            clear_steps;         // since the last take, held at 7
+  logic [2:0]            clear_steps_before;  // in the interval before it
+  logic                  clear_due;
+  logic                  clear_step;
+  logic                  clear_trusted;
+  logic                  clear_wait;
 
-  assign clear_send = clear_pending && status_fresh && (status_tag == clear_tgl);
-  assign clear_mask = clear_pending || (status_tag != clear_tgl);
+  assign clear_step    = h_status_clear || clear_due;
+  assign clear_trusted = status_take && clear_steps != 3'd7 && clear_steps_before != 3'd7 &&
+                         status_bundle[CLEAR_BITS+17:18] == clear_count;
 
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      clear_tgl     <= 1'b0;
-      clear_pending <= 1'b1;
+      clear_count        <= '0;
+      clear_steps        <= 3'd7;
+      clear_steps_before <= 3'd7;
+      clear_due          <= 1'b1;
+      clear_wait         <= 1'b1;
     end else begin
-      clear_pending <= (clear_pending && !clear_send) || h_status_clear;
-      if (clear_send)
-        clear_tgl <= !clear_tgl;
+      clear_due <= 1'b0;
+      if (clear_step)
+        clear_count <= gray_next(clear_count);
+      if (status_take) begin
+        clear_steps_before <= clear_steps;
+        clear_steps        <= {2'b00, clear_step};
+      end else if (clear_step && clear_steps != 3'd7) begin
+        clear_steps <= clear_steps + 3'd1;
+      end
+      if (clear_step)
+        clear_wait <= 1'b1;
+      else if (clear_trusted)
+        clear_wait <= 1'b0;
     end
   end
 
-  assign h_status = {status_raw[17:16] & {2{!clear_mask}}, status_raw[15:0]};
+  assign h_status = {status_raw[17:16] & {2{!clear_wait}}, status_raw[15:0]};
 
   // CLK SIDE
 
@@ -197,10 +225,10 @@ module cdc_bridge (
   end
 
   // status snapshot
-  logic status_ack_sync;
-  logic status_send;
-  logic clear_sync;
-  logic clear_seen;
+  logic                  status_ack_sync;
+  logic                  status_send;
+  logic [CLEAR_BITS-1:0] clear_sync;
+  logic [CLEAR_BITS-1:0] clear_seen;
 
   sync_2ff u_status_ack_sync (
     .clk   (clk),
@@ -209,12 +237,14 @@ module cdc_bridge (
     .q     (status_ack_sync)
   );
 
-  sync_2ff u_clear_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (clear_tgl),
-    .q     (clear_sync)
-  );
+  for (genvar bit_index = 0; bit_index < CLEAR_BITS; bit_index++) begin : g_clear_sync
+    sync_2ff u_clear_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (clear_count[bit_index]),
+      .q     (clear_sync[bit_index])
+    );
+  end
 
   assign status_send    = c_ready && (status_ack_sync == c_status_req);
   assign c_status_clear = clear_sync != clear_seen;
@@ -222,7 +252,7 @@ module cdc_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_status_req <= 1'b0;
-      clear_seen   <= 1'b0;
+      clear_seen   <= '0;
     end else begin
       clear_seen <= clear_sync;
       if (status_send)
@@ -231,7 +261,7 @@ module cdc_bridge (
   end
 
   // The snapshot has no reset, so a core reset never changes it while hclk may be capturing it. It is
-  // taken in the cycle of a clear pulse with the old toggle, and with the new one once the status owner
+  // taken in the cycle of a clear pulse with the old count, and with the new one once the status owner
   // has cleared.
   always_ff @(posedge clk) begin
     if (status_send)

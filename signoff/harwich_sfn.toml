@@ -65,8 +65,8 @@ reason = "scan_mode bypasses reset_sync, so rst_n reaches the registers directly
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_bridge.cfg_req", "u_cdc_bridge.c_cfg_ack", "u_cdc_bridge.c_load_req",
-        "u_cdc_bridge.c_status_req", "u_cdc_bridge.status_ack", "u_cdc_bridge.clear_tgl"]
-reason = "request, acknowledge, load and clear toggles, each through its own sync_2ff"
+        "u_cdc_bridge.c_status_req", "u_cdc_bridge.status_ack", "u_cdc_bridge.clear_count"]
+reason = "request, acknowledge and load toggles and the Gray clear count, each bit through its own sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,7 +76,7 @@ reason = "configuration bundle, held from its request toggle until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_bridge.status_bundle"]
-reason = "status snapshot, held from its request toggle until the acknowledge returns; hclk loads it when the synchronized request changes"
+reason = "status snapshot with its clear tag, held from its request toggle until the acknowledge returns; hclk loads it and compares the tag only when the synchronized request changes"
 
 # SECOND BENCH
 # The main bench holds twelve runs. These runs reach the clamps, a front end that runs ahead of the
