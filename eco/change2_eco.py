@@ -134,20 +134,11 @@ def by_function(signature, what):
 not_status_hit = by_function(~status_hit & mask, "the inverted STATUS address decode")
 read_strobe = by_function(load_read, "the read strobe")
 status_written = find_net("h_status_clear")          # STATUS in its write data phase
-clear_tag = find_net("u_cdc_bridge.status_tag")
-clear_toggle = find_net("u_cdc_bridge.clear_tgl")
-pending_flop = block.findInst("u_cdc_bridge.clear_pending_reg")
-if pending_flop is None or pending_flop.getMaster().getName() not in ("sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_1"):
-    fail("no reset-to-zero register u_cdc_bridge.clear_pending_reg")
-# clear_pending resets to 1 and every flop resets to 0, so the register holds its inverse.
-no_clear_pending = pending_flop.findITerm("Q").getNet()
-tag_match = [load.getInst().findITerm("Y").getNet() for load in loads(clear_tag)
-             if load.getInst().getMaster().getName().startswith("sg13g2_xnor2")
-             and load.getInst().findITerm("A" if load.getMTerm().getName() == "B" else "B").getNet() == clear_toggle]
-if not tag_match:
-    fail("no XNOR of status_tag and clear_tgl")
-tag_match = tag_match[0]
-
+wait_flop = block.findInst("u_cdc_bridge.clear_wait_reg")
+if wait_flop is None or wait_flop.getMaster().getName() not in ("sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_1"):
+    fail("no reset-to-zero register u_cdc_bridge.clear_wait_reg")
+# clear_wait resets to 1 and every flop resets to 0, so the register holds its inverse.
+status_open = wait_flop.findITerm("Q").getNet()
 
 # RESETS
 def reset_root(net):
@@ -157,7 +148,7 @@ def reset_root(net):
 
 
 core_reset = reset_root(driver(floor_hit).getInst().findITerm("RESET_B").getNet())
-hclk_reset = reset_root(block.findInst("u_cdc_bridge.clear_tgl_reg").findITerm("RESET_B").getNet())
+hclk_reset = reset_root(wait_flop.findITerm("RESET_B").getNet())
 
 
 def reset_net_near(root, point):
@@ -183,7 +174,7 @@ begin()
 # Register side first, since the core side is placed between it and the equalizer.
 read_points = [pin_point(read_buffer), pin_point(driver(read_strobe)), pin_point(driver(not_status_hit))]
 seen_read = take("ff", read_points, "ahb_hclk")
-sync_second = take("ff", read_points + [pin_point(driver(tag_match))], "ahb_hclk")
+sync_second = take("ff", read_points + [centre(wait_flop)], "ahb_hclk")
 sync_first = take("ff", [centre(sync_second), pin_point(driver(clear_pulse))], "ahb_hclk")
 sticky = take("ff", [centre(sync_first), pin_point(driver(clear_pulse))], "clk")
 
@@ -226,16 +217,15 @@ edits.extend([
     (sync_first, "change 2: synchronizer stage 1, hclk", [centre(sticky)]),
     (sync_second, "change 2: synchronizer stage 2, hclk", [centre(sync_first)])])
 
-# read data: bit 18 = load_read ? hit[STATUS] & !write_hit[STATUS] & floor_seen_sync & !clear_mask : held
-open_points = [pin_point(driver(tag_match)), centre(pending_flop)]
-mask_nand = take("nand", open_points)
+# read data: bit 18 = load_read ? hit[STATUS] & !write_hit[STATUS] & floor_seen_sync & !clear_wait : held
+open_points = [centre(wait_flop)]
+mask_inv = take("inv", open_points)
 decode_nor = take("nor", read_points + [pin_point(driver(status_written))])
 value_nand = take("nand", [centre(sync_second), centre(decode_nor)])
-value_nor = take("nor", [centre(mask_nand), centre(value_nand)])
+value_nor = take("nor", [centre(mask_inv), centre(value_nand)])
 read_mux = take("mux", [centre(seen_read), centre(value_nor), pin_point(driver(read_strobe))])
-masked_n = output_net(mask_nand, "Y", "u_cdc_bridge.floor_seen_open_n")
-connect(mask_nand, "A", tag_match)
-connect(mask_nand, "B", no_clear_pending)
+masked_n = output_net(mask_inv, "Y", "u_cdc_bridge.floor_seen_open_n")
+connect(mask_inv, "A", status_open)
 decoded = output_net(decode_nor, "Y", "u_ahb_regs.floor_seen_hit")
 connect(decode_nor, "A", not_status_hit)
 connect(decode_nor, "B", status_written)
@@ -255,11 +245,11 @@ connect(seen_read, "RESET_B", reset_net_near(hclk_reset, centre(seen_read)))
 connect(tie_pin.getInst(), "A", seen_q)
 edits.extend([
     (seen_read, "change 2: FLOOR_SEEN read register, hclk", [pin_point(read_buffer), centre(read_mux)]),
-    (mask_nand, "change 2: clear mask", open_points),
+    (mask_inv, "change 2: clear mask", open_points),
     (decode_nor, "change 2: STATUS read, not in a STATUS write",
      [pin_point(driver(not_status_hit)), pin_point(driver(status_written))]),
     (value_nand, "change 2: read value", [centre(sync_second), centre(decode_nor)]),
-    (value_nor, "change 2: read value", [centre(mask_nand), centre(value_nand)]),
+    (value_nor, "change 2: read value", [centre(mask_inv), centre(value_nand)]),
     (read_mux, "change 2: read register load", [centre(seen_read), pin_point(driver(read_strobe))])])
 add_repeaters("change 2", keep_direct=(sync_first,))
 
