@@ -290,14 +290,15 @@ ci-tests:
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).bench
 
-ci-flow: gplace
+ci-flow: mouths
 
-# The two checks below judge the database that ci-flow left and never rebuild it.
+# The two checks below judge databases that ci-flow left and never rebuild them. The floorplan check
+# reads 8_mouths, the first stage with spares, chains and legal cells, so it judges all three.
 ci-early:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(B)/5_gplace.odb --out build/signoff/$(DESIGN).early
 
 ci-floorplan:
-	INPUT=$(B)/5_gplace.odb $(call openroad,flow/check_floorplan.py) < /dev/null
+	INPUT=$(B)/8_mouths.odb $(call openroad,flow/check_floorplan.py) < /dev/null
 
 # OWN CHECKS
 # No control output unknown after reset (Icarus, four-state), and a shift through every chain of the

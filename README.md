@@ -192,8 +192,20 @@ package registries.
 This runs the model tests, the four-state check, the `corr_bank` command
 case, `signoff run
 signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, `signoff run --early` on the placed database
-and the floorplan check, and ends with `ci: N passed, N failed`.
+flow through `8_mouths`, `signoff run --early` on the globally placed
+database (`5_gplace.odb`) and the floorplan check on `8_mouths.odb`, and
+ends with `ci: N passed, N failed`.
+
+`8_mouths` is the first stage with spares, scan chains and legal cells, so
+the floorplan check judges every rule that it holds there: the outline, the
+placed utilization, the macros, rows and cells outside the keep-outs, the
+channel mouths, the pins, the flow's routing-layer settings and the power
+grid's layers, the spares (share, reach of 150 um, ties, clocks, hclk
+flops) and the eight scan chains. That database has no signal routing, so
+the routed layers, the routed utilization and the cells that repair and the
+clock tree add are judged only by `make signoff-floorplan` on `final.odb`,
+an own check of `make signoff`. The three stages after global placement
+add about 30 s to CI (run c1).
 
 ## Make targets
 
