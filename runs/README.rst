@@ -578,3 +578,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 markers
      - 1.08966e+06
      - s37_release_1_1.rst
+   * - c1
+     - 1e2fbed (first build), f034dc6's targets on 1e10fac's RTL (second); ``make mouths``, then ``make ci-flow ci-floorplan``, ``THREADS=4``
+     - synthesis to ``8_mouths`` (117 and 128 s, stages 6 to 8 about 30 s); floorplan check on ``8_mouths.odb`` passes in 9 s and fails on five planted faults (flop off its chain, chain ending on a synchronizer's first stage, no hclk spare flops, a spare cluster removed, a cell in a halo)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c1_ci_floorplan.rst
