@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth cells floorplan scan pdn gplace spares stitch mouths dplace early signoff signoff-a0 signoff-rtl \
         signoff-scan signoff-floorplan \
-        ci ci-tests ci-bench ci-flow ci-early ci-floorplan four-state corr-command scan-shift clean FORCE
+        ci ci-tests ci-bench ci-flow ci-early ci-floorplan four-state corr-command status-clear scan-shift clean FORCE
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -183,7 +183,7 @@ early: $(B)/5_gplace.odb
 # them all at once. Every step runs, each step's output goes to build/signoff/steps/STEP.log, and the
 # target fails when the build or any step failed.
 SIGNOFF_A0_STEPS  = signoff-a0 signoff-rtl
-SIGNOFF_OWN_STEPS = views four-state corr-command signoff-scan signoff-floorplan spare-scoap handoff \
+SIGNOFF_OWN_STEPS = views four-state corr-command status-clear signoff-scan signoff-floorplan spare-scoap handoff \
                     handoff-read-fault handoff-mask-fault
 SIGNOFF_A1_STEPS  = a1-eco a1-xor a1-xor-fault a1-signoff a1-signoff-rtl
 SIGNOFF_C2_STEPS  = c2-eco c2-xor c2-xor-fault c2-signoff c2-signoff-rtl
@@ -269,7 +269,7 @@ include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails when any of them failed.
-CI_STEPS = ci-tests four-state corr-command ci-bench ci-flow ci-early ci-floorplan
+CI_STEPS = ci-tests four-state corr-command status-clear ci-bench ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -309,6 +309,11 @@ four-state:
 # corr_bank alone: a command that waits for the handshake leaves the running command unchanged (Icarus).
 corr-command:
 	$(PYTHON) scripts/corr_command.py
+
+# cdc_bridge alone: every STATUS write reaches the core within four clk edges, and STATUS never shows a bit
+# that a write has cleared (Icarus, directed and random).
+status-clear:
+	$(PYTHON) scripts/status_clear.py
 
 SCAN_DB ?= $(B)/9_dplace.odb
 scan-shift:
