@@ -190,7 +190,7 @@ package registries.
     make ci
 
 This runs the model tests, the four-state check, the `corr_bank` command
-case, `signoff run
+case, the `cdc_bridge` status clear case, `signoff run
 signoff/harwich_sfn.toml --only lock,design,bench,coverage,mutants`, the
 flow through `8_mouths`, `signoff run --early` on the globally placed
 database (`5_gplace.odb`) and the floorplan check on `8_mouths.odb`, and
