@@ -68,8 +68,8 @@ module status_clear_tb;
   assign c_status = {sticky, 17'd0};
 
   // BOOKKEEPING
-  // A reset's window covers its clears: the core's count follows the reset hclk side, or is synchronized
-  // again after rst_n, with no write.
+  // A reset's window covers the clears that it makes: the core follows the count of a reset hclk side, and
+  // synchronizes it again after rst_n. Both must be over by the fourth clk edge after the release.
   int      errors = 0;
   int      writes = 0;
   int      pulses = 0;
@@ -141,19 +141,22 @@ module status_clear_tb;
     rst_n = 1'b0;
     repeat (4 + $urandom % 10) @(negedge clk);
     rst_n = 1'b1;
-    repeat (12) @(negedge ahb_hclk);
+    repeat (KEPT_EDGE) @(posedge clk);
+    #0.1ns;
     reset_window = 1'b0;
   endtask
 
-  // ahb_hresetn clears like a write, so its release counts as one.
+  // ahb_hresetn clears like a write in the data phase that ends on the first hclk edge after its release.
   task automatic reset_ahb();
     reset_window = 1'b1;
     @(negedge ahb_hclk);
     ahb_hresetn = 1'b0;
     repeat (1 + $urandom % 3) @(negedge ahb_hclk);
     ahb_hresetn = 1'b1;
+    @(posedge ahb_hclk);
     last_write = $realtime;
-    repeat (12) @(negedge ahb_hclk);
+    edges_since_write = 0;
+    waiting = 1'b1;
     reset_window = 1'b0;
   endtask
 
