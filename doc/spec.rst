@@ -143,8 +143,10 @@ For subcarrier k with H = H[k] and Y = Y[k] (16-bit complex each):
 6. ``CSI = floor_hit ? 0 : min(255, P >> CSI_SHIFT)``.
 
 The demapper word is ``{Z_I[11:0], Z_Q[11:0], CSI[7:0]}``, with ``dm_last``
-on subcarrier 3,779. The latency from the acceptance of Y[k] on ``fft_in`` to
-its word on ``dm_`` is at most 12 cycles when the demapper is ready.
+on subcarrier 3,779. The latency counts from the ``clk`` edge that takes Y[k]
+on ``fft_in`` to the first edge at which ``dm_valid`` is high with
+subcarrier k on ``dm_data``. It is at most 12 cycles when the demapper is
+ready, and 10 in the RTL (bench run ``workload``).
 
 Units
 -----
@@ -317,14 +319,17 @@ The cycle figures per lane count are estimates of the schedule model
 ``scripts/schedule.py``, which follows the formulas above and generates the
 table below (``tests/test_schedule.py`` fails when the committed table
 differs from its output). The response goes out once pass B and pass C have
-ended, and the body follows its 3,780 words. The FFT hold column is the time
-by which the first response word can be late before ingest refuses a
-sample: 96,270 cycles (frame N+1 position 1,340, which reuses body sample
-0's slot) less 3,780 less the response start. The model's pass B ends about 1,780
+ended. Body word n follows the 3,780 response words and, for n < 255, comes
+11 cycles after the next header's sample n, as in the RTL, which sends body
+word 0 at 75,011 whenever its response has ended by then (run h3, 16 to 40
+lanes). The FFT hold column is the time by which the first response word
+can be late before ingest refuses a sample: 96,270 cycles (frame N+1
+position 1,340, which reuses body sample 0's slot) less 3,780 less the
+response start. The model's pass B ends about 1,780
 cycles after the RTL's at 24 lanes (80,012 against the first response word
-at 78,232 cycles in the bench's workload run), so its 12,478 cycles are
-below the 14,260 that the bench holds without a refusal (see the interface
-description, "FFT engine holding a stream").
+taken at 78,232 cycles in the bench's workload run), so its 12,478 cycles
+are below the 14,262 that the RTL allows (see the interface description,
+"FFT engine holding a stream").
 
 .. include:: schedule_table.rst
 
@@ -482,7 +487,9 @@ Crossings
   ``ahb_hresetn`` is released, and never changes the bundle before the core
   acknowledges the previous one. Writes never wait for the core.
 - Status, ``clk`` to ``hclk``: the same scheme in the other direction, with
-  a new snapshot as soon as the previous one is acknowledged.
+  a new snapshot as soon as the previous one is acknowledged. The interface
+  description ("Registers") gives the bound on when an event shows in
+  STATUS.
 - Status clear, ``hclk`` to ``clk``: a toggle through ``sync_2ff``.
 - Core load request, ``clk`` to ``hclk``: a toggle through ``sync_2ff``.
 

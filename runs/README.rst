@@ -588,3 +588,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 
      - 
      - c1_ci_floorplan.rst
+   * - h3
+     - 1e10fac RTL
+     - probes of the bench and a small bridge bench in Verilator: response and body holds, body word 0 at 16 to 40 lanes, STATUS latency over ``hclk`` periods of 19.5 to 21 ns, ``ahb_irq`` after a STATUS write, writes around ``ahb_hresetn``
+     -
+     -
+     -
+     -
+     -
+     -
+     - h3_interface_probes.rst

@@ -25,6 +25,11 @@ MAC_PASS_CYCLES = 17_150
 
 PASS_C_OVERHEAD = 8
 
+# Clk edges from taking the next header's sample n to a ready engine taking body word n, when that sample
+# comes last: ingest's write, fft_link's written check, the y' and body reads with their latency, the queue
+# and the output register. The RTL sends body word 0 at 75,011 (run h3).
+SPILL_SEND_LAG = 11
+
 LANE_COUNTS = (16, 24, 32, 40)
 FRAMES = 8
 
@@ -65,13 +70,14 @@ def frame_steps(lanes, iterations, correlator_free, canceller_free, next_start_g
     steps["pass_c"] = spill_start + pass_c_cycles(lanes)
     steps["pass_b"] = spill_start + MAC_PASS_CYCLES + pass_c_passes(lanes) * 2 * TAPS
 
-    # the response once pass B and pass C are done, then the body
+    # The response goes out once pass B and pass C are done. Body word n follows the response and, for
+    # n < 255, the next header's sample n.
     steps["response_start"] = max(steps["pass_b"], steps["pass_c"])
-    body_start = steps["response_start"] + BODY_LEN
-    sent = body_start - 1
+    sent = steps["response_start"] + BODY_LEN - 1
     for n in range(SPILL_LEN):
-        sent = max(sent + 1, FRAME_CYCLES + arrival(n) + 1)
-    steps["body_start"] = body_start
+        sent = max(sent + 1, FRAME_CYCLES + arrival(n) + SPILL_SEND_LAG)
+        if n == 0:
+            steps["body_start"] = sent
     steps["body_spill_sent"] = sent
     steps["body_end"] = sent + BODY_LEN - SPILL_LEN
     return steps
