@@ -219,19 +219,21 @@ changed, and the test or run that covers it. Bench runs are named by their
      - Found by a testbench probe at 24 lanes, not the review: the
        interface let the engine hold a stream for 96,270 cycles less the
        end of pass B (about 18,040 cycles) before a sample is refused.
-       Body sample 0 keeps the release point until all 3,780 response
-       words have gone out, so a stream held from its first response
-       word to frame N+1 sample 1,103 (14,275 cycles) sets HOLD. The
+       Body sample 0 keeps the release point until fft_link reads it
+       behind the 3,780 response words, so a first response word taken
+       on ``clk`` edge 92,495 or later, counted from the edge that takes
+       frame N's header sample 0, sets HOLD (a hold of 14,263 cycles). The
        schedule model also sent the response right after the last
        correlation, so its FFT hold column read 16,258 at 24 lanes.
      - serious
      - The RTL stays as it is, since the specification sets no figure
        for the hold. The interface gives the allowance from the first
-       response word, frame N+1 sample 1,102 less the response start
-       (14,260 cycles at 24 lanes). The schedule model sends the
-       response after pass B and pass C and counts the 3,780 words, so
-       its column reads 12,478 at 24 lanes, an estimate.
-     - bench ``fft_hold`` (frame 2 held from its first response word to
-       frame 3 sample 1,102 with no refusal and HOLD clear, frame 3 to
-       frame 4 sample 1,103 with HOLD set); bench ``workload`` (first
-       response word at 78,232 cycles); ``test_schedule.py``
+       response word on that count: taken by edge 92,494, 14,262 cycles
+       after a ready engine takes it at 78,232 at 24 lanes. The schedule
+       model sends the response after pass B and pass C and counts the
+       3,780 words, so its column reads 12,478 at 24 lanes, an estimate.
+     - run h3 (the bound); bench ``fft_hold`` (frame 2 held from its
+       first response word to frame 3 sample 1,102 with no refusal and
+       HOLD clear, frame 3 to frame 4 sample 1,103 with HOLD set); bench
+       ``workload`` (first response word taken at 78,232);
+       ``test_schedule.py``

@@ -162,8 +162,9 @@ Registers
 The register file answers 32-bit accesses with zero wait states and the
 OKAY response. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always
 low. Byte and halfword accesses act as word accesses. An address that no
-register has reads zero and ignores writes. Addresses are byte addresses;
-``ahb_haddr[1:0]`` are ignored.
+register has reads zero and ignores writes. Bits outside the fields read 0
+and ignore writes. Addresses are byte addresses; ``ahb_haddr[1:0]`` are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,8 @@ register has reads zero and ignores writes. Addresses are byte addresses;
      - STATUS
      - RO, write clears
      - 0x0
-     - [15:0] FRAMES: frames sent to the demapper, modulo 2^16;
+     - [15:0] FRAMES: frames whose subcarrier 3,779 the demapper has taken,
+       modulo 2^16;
        [16] HOLD: ingest refused a sample; [17] SOF_LOST: a frame start came
        early, late or not at all; [18] FLOOR_SEEN: a subcarrier's \|H\|^2 was
        below the floor (A1; reads 0 in A0)
@@ -212,6 +214,15 @@ A write to STATUS, whatever its data, clears HOLD, SOF_LOST and FLOOR_SEEN.
 ``ahb_irq`` is ``(HOLD & IRQ_EN[0]) | (SOF_LOST & IRQ_EN[1])`` as the
 register file sees them.
 
+HOLD, SOF_LOST and FRAMES reach the register file in the bridge's status
+snapshots. Once both sides of the bridge have settled after their resets,
+an event shows in every STATUS read whose address phase ends on or after
+the tenth rising edge of ``hclk`` after the ``clk`` edge of the event. That
+edge is the one that takes the sample that sets SOF_LOST or HOLD (for HOLD
+the first sample that ingest cannot write), or the one at which the
+demapper takes subcarrier 3,779 (FRAMES). A STATUS write masks HOLD and
+SOF_LOST until its clear has ended (see "Register access and the bridge").
+
 Revision A1
 -----------
 
@@ -223,16 +234,20 @@ addresses, reset values and timing stay as in A0.
   at every lock. In A1, frames with an even number take TX2's sign from
   TX2_NEG as in A0, and frames with an odd number take the opposite sign.
   A frame's sign is fixed when its context is latched, as every other
-  setting is, and pass C for frame N+1 uses frame N+1's sign. After a core
-  reset the count restarts, so software that tracks the network's
-  alternation must set TX2_NEG again for the sign of the first frame after
-  the new lock.
+  setting is, and pass C for frame N+1 uses frame N+1's sign. The block
+  reports no frame number or parity, and a wrong phase gives every frame's
+  TX2 estimate the wrong sign. Software therefore takes the network's
+  parity of the locked frame from outside the block, and after every lock
+  its TX2_NEG write must reach the core before the first frame after the
+  lock latches its context (the third ``clk`` edge after that frame's
+  header sample 944 is taken).
 - FLOOR_SEEN. The bit is set when a subcarrier with ``HI^2 + HQ^2 <
   FLOOR * 256`` (FLOOR of that frame's context) passes the equalizer's
   floor stage, which is the same event that forces its CSI to 0. It
   crosses to ``hclk`` through its own two-flop synchronizer, so a STATUS
-  read whose address phase ends three or more ``hclk`` cycles after that
-  subcarrier's word is first offered on ``dm_`` reads it set. It stays set
+  read whose address phase ends on or after the third rising edge of
+  ``hclk`` after the ``clk`` edge at which that subcarrier's word is first
+  offered on ``dm_`` reads it set. It stays set
   until a STATUS write, a ``rst_n`` or an ``ahb_hresetn``. It reads clear
   from the first read after a STATUS write, as HOLD and SOF_LOST do, and a
   subcarrier below the floor in the cycle in which the core takes the
@@ -366,28 +381,34 @@ A hold has two effects:
   sample 254 of the held frame, because that correlation overwrites R' and
   the next header's samples 0 to 254, which the held stream still reads. The
   whole schedule slips by the hold.
-- The release point stays at the held frame's body. With frame N's stream
-  held before body sample p, ingest refuses frame N+1's sample at position
-  1,340 + p (or frame N+2's sample at position p - 3,385 when p is 3,385 or
-  more). Body sample 0 is read only after the 3,780 response words, so
-  while any of the response is held the release point stays at frame N
-  position 945. Frame N+1 position 1,340 reuses that slot and arrives
-  96,270 cycles after frame N's first header sample at 7.56 Msps.
+- The release point stays at frame N position 945 + p, where p is
+  fft_link's next body read. That read runs up to nine words past the word
+  held on the port. With body word w held, p lies from w + 1 to w + 9
+  (w + 9 once fft_link's queue is full). With a response word held, p is 0,
+  or up to 8 within the response's last nine words. Ingest refuses frame
+  N+1's sample at position 1,340 + p, or frame N+2's at p - 3,385 when p is
+  3,385 or more, so the first refusal lies from 1,341 + w to 1,349 + w.
+  Once fft_link has read the whole body (a hold within its last nine
+  words), frame N no longer holds the release point, which moves to frame
+  N+1.
 
-A stream held from its first response word must therefore start by about
-96,270 - 3,780 = 92,490 cycles after frame N's first header sample. The
-exact bound is the arrival of frame N+1 sample 1,102 (92,492 cycles). A
-stream whose first response word is taken then leaves HOLD clear, and
-one taken at sample 1,103 (92,508 cycles) sets HOLD, although the capture
-register and skid entries still keep ``fe_ready`` high. At 24 lanes and
-two iterations the first response word is offered 78,232 cycles after the
-frame's first header sample, so the engine may hold a stream for 14,260
-cycles from its first response word, and a hold of 14,275 cycles sets
-HOLD. These figures come from the bench at 24 lanes: run ``fft_hold``
-holds two streams from their first response words until samples 1,102
-and 1,103, and run ``workload`` gives the response start. A longer hold
-refuses samples, and the throughput figure exceeds 75,000 cycles by the
-excess.
+The cycles below count ``clk`` edges from the edge that takes frame N's
+header sample 0, with samples at 7.56 Msps as the bench offers them. On
+that count frame N+1 sample 1,102 arrives at 92,492, sample 1,103 at
+92,507, and sample 1,340, which reuses body sample 0's slot, at 96,269. At
+24 lanes and two iterations ``fft_out_valid`` rises with the first response
+word at 78,231, so a ready engine takes it at 78,232. A first response word
+taken at 92,494 or earlier (3,775 cycles before sample 1,340 arrives)
+leaves HOLD clear, and one taken at 92,495 or later sets HOLD, although the
+capture register and skid entries still keep ``fe_ready`` high. The engine
+may therefore hold a stream for 14,262 cycles from its first response word,
+and a hold of 14,263 cycles sets HOLD. A longer hold refuses samples, and
+the throughput figure exceeds 75,000 cycles by the excess. The bound, the
+arrivals and the release point under a hold come from run h3, which
+releases a hold of frame 1's response in the bench on each edge from
+92,493 to 92,498 and holds its stream at single words. Run ``fft_hold``
+holds two streams from their first response words until samples 1,102 and
+1,103 and checks HOLD, and run ``workload`` gives the response start.
 
 The specification ("Frame schedule") estimates the allowance per lane
 count in its FFT hold column as 96,270 cycles less 3,780 less the planned
@@ -407,10 +428,10 @@ fft_link stops taking words from the engine: ``fft_in_ready`` is low in the
 cycle after the equalizer stops, and at most two accepted Y words wait inside
 fft_link. No word is lost. fft_link also takes a Y word from the engine only
 in a cycle after the equalizer was ready to take one, so that the first Y
-words of a frame do not wait for the equalizer's H prefetch. The latency from
-an accepted Y word to its subcarrier on ``dm_`` is then at most 12 cycles
-whenever the demapper is ready (one cycle of capture in fft_link and the
-equalizer's pipeline).
+words of a frame do not wait for the equalizer's H prefetch. The latency
+bound of the specification ("Equalizer"), from the edge that takes Y[k] to
+subcarrier k on ``dm_``, then holds whenever the demapper is ready (one
+cycle of capture in fft_link and the equalizer's pipeline).
 
 The next frame's stream starts only after the current frame's Y has been
 taken by the equalizer. A long demapper stall therefore holds the next
@@ -487,23 +508,30 @@ is registered at the end of the address phase.
    * - a write to CTRL, FLOOR or CSI while a frame is in progress
      - the register changes at once and never waits for the core; the core
        receives the whole set within 16 ``clk`` cycles, and each frame takes
-       the values present when its context is latched
+       the values present when its context is latched; a write that lands
+       before the eighth ``hclk`` edge after ``ahb_hresetn`` rises leaves
+       with the first bundle on that edge and reaches the core on the third
+       ``clk`` edge after it (at most 145 ns after a write that landed on
+       the second edge)
    * - two writes closer together than the bridge's round trip
      - the core receives the later set; an intermediate set may be skipped
    * - a status event in the core in the same cycle as the clear from a
-     STATUS write
+       STATUS write
      - the event wins, and the bit reads set again after the next snapshot
    * - a STATUS write
      - the sticky bits read clear from the first read after the write and
-       ``ahb_irq`` falls one ``hclk`` cycle after the data phase; FRAMES is
-       not cleared
+       ``ahb_irq`` falls at the first ``hclk`` edge after the edge that ends
+       the data phase; FRAMES is not cleared
    * - ``rst_n`` released alone
      - the core asks for the whole configuration and runs on it from the
        next context that is latched; the registers keep their values
    * - ``ahb_hresetn`` alone
      - the registers return to their defaults, which are then sent to the
-       core; HOLD, SOF_LOST and FLOOR_SEEN are cleared in the core too, and
-       FRAMES reads 0 until the next snapshot arrives
+       core; a write whose set has not reached the core when ``ahb_hresetn``
+       falls may never reach it, and until the defaults arrive the core
+       keeps the last set that it received whole; HOLD, SOF_LOST and
+       FLOOR_SEEN are cleared in the core too, and FRAMES reads 0 until the
+       next snapshot arrives
    * - ``ahb_hresetn`` alone while a context is latched
      - the defaults leave the register file on the eighth ``hclk`` edge after
        ``ahb_hresetn`` rises and reach the core on the third ``clk`` edge after
