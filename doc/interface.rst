@@ -521,7 +521,10 @@ is registered at the end of the address phase.
    * - a STATUS write
      - the sticky bits read clear from the first read after the write and
        ``ahb_irq`` falls at the first ``hclk`` edge after the edge that ends
-       the data phase; FRAMES is not cleared
+       the data phase; FRAMES is not cleared; the core takes the clear by
+       the fourth rising edge of ``clk`` after the edge that ends the data
+       phase and keeps every event from that edge on, however closely
+       STATUS writes follow each other
    * - ``rst_n`` released alone
      - the core asks for the whole configuration and runs on it from the
        next context that is latched; the registers keep their values
@@ -530,8 +533,9 @@ is registered at the end of the address phase.
        core; a write whose set has not reached the core when ``ahb_hresetn``
        falls may never reach it, and until the defaults arrive the core
        keeps the last set that it received whole; HOLD, SOF_LOST and
-       FLOOR_SEEN are cleared in the core too, and FRAMES reads 0 until the
-       next snapshot arrives
+       FLOOR_SEEN are cleared in the core too, as by a STATUS write whose
+       data phase ends on the first ``hclk`` edge after ``ahb_hresetn``
+       rises, and FRAMES reads 0 until the next snapshot arrives
    * - ``ahb_hresetn`` alone while a context is latched
      - the defaults leave the register file on the eighth ``hclk`` edge after
        ``ahb_hresetn`` rises and reach the core on the third ``clk`` edge after

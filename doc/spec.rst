@@ -490,7 +490,11 @@ Crossings
   a new snapshot as soon as the previous one is acknowledged. The interface
   description ("Registers") gives the bound on when an event shows in
   STATUS.
-- Status clear, ``hclk`` to ``clk``: a toggle through ``sync_2ff``.
+- Status clear, ``hclk`` to ``clk``: a four-bit Gray count of STATUS
+  writes, one ``sync_2ff`` per bit, so a clear never waits for the one
+  before it. Each snapshot carries the count that the core has applied,
+  and the ``hclk`` side masks the sticky bits until a snapshot with its
+  own count arrives.
 - Core load request, ``clk`` to ``hclk``: a toggle through ``sync_2ff``.
 
 Floorplan
