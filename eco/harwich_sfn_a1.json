@@ -37,9 +37,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=changes", "+test=twopath", "+test=oneiter", "+test=floor_seen +case=alternate", "+test=saturation",
-                 "+test=rst_core +seed=1", "+test=ahb_first", "+test=resets +seed=1", "+test=resets +seed=2",
-                 "+test=fft_hold", "+test=dm_stall +seed=1"]
+    "plusargs": ["+test=workload", "+test=changes", "+test=twopath", "+test=oneiter",
+                 "+test=floor_seen +case=alternate +clear_twice", "+test=saturation", "+test=rst_core +seed=1", "+test=ahb_first",
+                 "+test=resets +seed=1", "+test=resets +seed=2", "+test=fft_hold", "+test=dm_stall +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/harwich_model.py",

@@ -16,6 +16,10 @@ module harwich_sfn_tb;
   localparam int HEADER_LAST = 944;
   localparam int RACE_LATCH_DELAY = 3;      // cycles from taking frame 0's header sample 944 to its context load
   localparam int BODY_HOLD_CYCLES = 80000;
+  localparam int SOF_LOST_DELAY = 3;        // clk edges from taking an early fe_sof to SOF_LOST in the core
+  localparam int CLEAR_KEEP_EDGE = 4;       // a core event on this clk edge after a STATUS write's data phase, or later, is kept
+  localparam int CLEAR_GAPS = 8;            // hclk cycles between the two data phases, 1 to this
+  localparam int EARLY_FIRST = 100;         // first header sample of the clear_twice run's early frame starts
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -137,6 +141,8 @@ module harwich_sfn_tb;
   int  long_hold_frame = -1;      // body held from word BODY_HOLD_WORD for BODY_HOLD_CYCLES
   int  last_output = -1;          // last frame with expected output
   bit  print_frame_figure = 1'b0;
+  bit  clear_twice = 1'b0;        // STATUS writes in quick succession against core events, alongside the run
+  bit  clear_twice_done = 1'b0;
 
   // VECTORS
   logic [31:0] info_mem [0:1];
@@ -204,6 +210,9 @@ module harwich_sfn_tb;
   int     fe_index = 0;           // sample on offer, or next to offer
   int     fe_wait = 0;
   bit     fe_started = 1'b0;
+  int     early_index = -1;       // sample sent with an early fe_sof from cycle early_offer; later samples wait
+  longint early_offer = 0;
+  longint early_taken = -1;       // cycle in which it was taken
   longint sof_cycle [0:MAX_FRAMES];
   bit     sof_seen [0:MAX_FRAMES];
   int     sof_pending[$];         // frames taken since the last core reset and not yet streamed out
@@ -283,8 +292,15 @@ module harwich_sfn_tb;
   endfunction
 
   function automatic logic [24:0] sample_word(input int index);
-    if (fe_synthetic) return {(index == 0 || index == 100 || index == 200), 24'h000000};
-    return fe_mem[index];
+    logic [24:0] word;
+    if (fe_synthetic) word = {(index == 0 || index == 100 || index == 200), 24'h000000};
+    else word = fe_mem[index];
+    if (index == early_index) word[24] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic bit early_wait();
+    return early_index >= 0 && (fe_index > early_index || (fe_index == early_index && cycle < early_offer));
   endfunction
 
   // The last Y words of the held frame flow without gaps or stalls, so that the equalizer has taken all
@@ -567,7 +583,9 @@ module harwich_sfn_tb;
 
     // front end: one sample each 1000/63 cycles, a refused sample held until taken
     if (fe_valid && fe_ready && rst_n) begin
-      if (fe_sof) begin
+      // an early start of the clear_twice run only sets SOF_LOST
+      if (fe_index == early_index) early_taken = cycle;
+      if (fe_sof && fe_index != early_index) begin
         int frame;
         frame = fe_index / FRAME_SAMPLES;
         if (fe_synthetic) frame = 0;
@@ -595,11 +613,11 @@ module harwich_sfn_tb;
       refusals++;
     end
     if (fe_enable && !fe_valid && fe_index < fe_limit && !(fe_index == fe_hold_index && cycle < fe_hold_release)) begin
-      if (!fe_started || fe_wait <= 0) begin
+      if ((!fe_started || fe_wait <= 0) && !early_wait()) begin
         fe_started = 1'b1;
         fe_valid <= 1'b1;
         {fe_sof, fe_data} <= sample_word(fe_index);
-      end else begin
+      end else if (fe_wait > 0) begin
         fe_wait--;
       end
     end
@@ -682,6 +700,20 @@ module harwich_sfn_tb;
     ahb_idle();
     ahb_step();
     rdata = ahb_rdata_edge;
+  endtask
+
+  // Two STATUS writes whose data phases end gap hclk cycles apart. With a gap of one, the second address
+  // phase is the first data phase.
+  task automatic ahb_status_pair_raw(input int gap, input logic [31:0] first, input logic [31:0] second);
+    ahb_address(ADDR_STATUS, 1'b1, 3'b010);
+    ahb_step();
+    for (int n = 1; n <= gap + 1; n++) begin
+      if (n == gap) ahb_address(ADDR_STATUS, 1'b1, 3'b010);
+      else ahb_idle();
+      if (n == 1) ahb_hwdata = first;
+      if (n == gap + 1) ahb_hwdata = second;
+      ahb_step();
+    end
   endtask
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -1277,6 +1309,176 @@ module harwich_sfn_tb;
     wait_frames(0, last_output);
   endtask
 
+  // STATUS WRITES IN QUICK SUCCESSION
+  // Each trial writes STATUS twice, with data phases that end gap hclk cycles apart, and lands one core
+  // event on a chosen clk edge after the second data phase ends, counted from that hclk edge. An event
+  // from the fourth edge on must be kept: STATUS reads it set 40 and 80 hclk cycles after the writes,
+  // and ahb_irq follows SOF_LOST. A cleared event never comes back, so an event kept on one edge is kept
+  // on every later one, and a bit set well before the writes reads clear after them.
+  int      clear_lost = 0;
+  int      clear_events = 0;
+  realtime clear_phase_min = 100.0;   // first clk edge after the second data phase, in ns
+  realtime clear_phase_max = 0.0;
+
+  // The clk edge that follows a moment, numbered as cycle counts it, and its time. An edge within 10 ps
+  // of the moment gives -1, since the order of the two clocks' events would then decide.
+  function automatic longint edge_after(input realtime moment, output realtime edge_at);
+    realtime clk_period;
+    longint  steps;
+    clk_period = 2.0 * $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    steps = longint'($floor((moment - edge_time) / clk_period)) + 1;
+    edge_at = edge_time + steps * clk_period;
+    if (edge_at - moment < 0.01 || moment - (edge_at - clk_period) < 0.01) return -1;
+    return edge_index + steps;
+  endfunction
+
+  // events of the sweep: each waits at its port until it is offered
+  function automatic int event_delay(input int event_bit);
+    return SOF_LOST_DELAY;
+  endfunction
+
+  function automatic bit event_waiting(input int event_bit);
+    if (event_bit == STATUS_SOF_LOST) return fe_index == early_index && !fe_valid;
+    return 1'b0;
+  endfunction
+
+  function automatic longint event_taken(input int event_bit);
+    if (event_bit == STATUS_SOF_LOST) return early_taken;
+    return -1;
+  endfunction
+
+  task automatic event_offer(input int event_bit, input longint offer);
+    if (event_bit == STATUS_SOF_LOST) early_offer = offer;
+  endtask
+
+  task automatic event_next(input int event_bit);
+    if (event_bit == STATUS_SOF_LOST) begin
+      early_index++;
+      early_offer = 64'h7fff_ffff_ffff_ffff;
+    end
+  endtask
+
+  task automatic event_now(input int event_bit, input string name);
+    longint previous;
+    logic [31:0] status;
+    while (!event_waiting(event_bit)) @(posedge clk);
+    previous = event_taken(event_bit);
+    event_offer(event_bit, 0);
+    while (event_taken(event_bit) == previous) @(posedge clk);
+    event_next(event_bit);
+    status_wait(32'h1 << event_bit, 32'h1 << event_bit, 40, {name, " from an event before the writes"}, status);
+  endtask
+
+  // One trial. With edge_number 0 there is no event.
+  task automatic clear_trial(input int event_bit, input int gap, input int edge_number, output logic [31:0] first,
+                             output logic [31:0] second, output logic irq_first, output logic irq_second);
+    realtime second_end;
+    realtime edge_at;
+    longint  first_edge;
+    longint  take;
+    if (edge_number > 0) begin
+      while (!event_waiting(event_bit)) @(posedge clk);
+      repeat (16) @(posedge clk);
+    end
+    first_edge = -1;
+    while (first_edge < 0) begin
+      repeat (random_below(5)) @(posedge ahb_hclk);
+      ahb_take(1'b0);
+      second_end = $realtime - AHB_SKEW_NS + (gap + 2) * 20.0;
+      first_edge = edge_after(second_end, edge_at);
+      if (first_edge < 0) ahb_give();
+    end
+    if (edge_at - second_end < clear_phase_min) clear_phase_min = edge_at - second_end;
+    if (edge_at - second_end > clear_phase_max) clear_phase_max = edge_at - second_end;
+    take = first_edge + edge_number - 1 - event_delay(event_bit);
+    if (edge_number > 0) begin
+      if (take - 1 <= edge_index) error($sformatf("event for clk edge %0d cannot be offered in time", edge_number));
+      event_offer(event_bit, take - 1);
+    end
+    ahb_status_pair_raw(gap, 32'hFFFF_FFFF, random32());
+    ahb_give();
+    repeat (40) @(posedge ahb_hclk);
+    ahb_read(ADDR_STATUS, first);
+    irq_first = ahb_irq;
+    repeat (40) @(posedge ahb_hclk);
+    ahb_read(ADDR_STATUS, second);
+    irq_second = ahb_irq;
+    if (edge_number > 0) begin
+      if (event_taken(event_bit) != take)
+        error($sformatf("event for clk edge %0d taken in cycle %0d, planned for cycle %0d", edge_number,
+                        event_taken(event_bit), take));
+      event_next(event_bit);
+    end
+  endtask
+
+  task automatic clear_sweep(input int event_bit, input string name, input int first_edge_number,
+                             input int last_edge_number);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic        irq_first;
+    logic        irq_second;
+    bit          kept;
+    int          kept_from;
+    int          lost;
+    string       cleared;
+    lost = 0;
+    for (int gap = 1; gap <= CLEAR_GAPS; gap++) begin
+      // a bit set well before the writes
+      ahb_read(ADDR_STATUS, first);
+      if (!first[event_bit]) event_now(event_bit, name);
+      clear_trial(event_bit, gap, 0, first, second, irq_first, irq_second);
+      if (first[event_bit] || second[event_bit])
+        error($sformatf("%s set before two STATUS writes %0d hclk cycles apart: STATUS read 0x%08h and 0x%08h after them",
+                        name, gap, first, second));
+      if (irq_first !== first[STATUS_SOF_LOST] || irq_second !== second[STATUS_SOF_LOST])
+        error($sformatf("ahb_irq %b and %b with STATUS read 0x%08h and 0x%08h, IRQ_EN 2", irq_first, irq_second, first,
+                        second));
+
+      // one event on each clk edge
+      kept_from = 0;
+      cleared = "";
+      for (int edge_number = first_edge_number; edge_number <= last_edge_number; edge_number++) begin
+        clear_trial(event_bit, gap, edge_number, first, second, irq_first, irq_second);
+        kept = first[event_bit] && second[event_bit];
+        if (first[event_bit] != second[event_bit])
+          error($sformatf("%s on clk edge %0d after two STATUS writes %0d hclk cycles apart: STATUS read 0x%08h, then 0x%08h",
+                          name, edge_number, gap, first, second));
+        if (irq_first !== first[STATUS_SOF_LOST] || irq_second !== second[STATUS_SOF_LOST])
+          error($sformatf("ahb_irq %b and %b with STATUS read 0x%08h and 0x%08h, IRQ_EN 2", irq_first, irq_second,
+                          first, second));
+        if (!kept) cleared = {cleared, $sformatf(" %0d", edge_number)};
+        if (kept && kept_from == 0) kept_from = edge_number;
+        if (!kept && kept_from != 0)
+          error($sformatf("%s on clk edge %0d after two STATUS writes %0d hclk cycles apart cleared, kept on edge %0d",
+                          name, edge_number, gap, kept_from));
+        if (!kept && edge_number >= CLEAR_KEEP_EDGE) begin
+          lost++;
+          error($sformatf("%s on clk edge %0d after two STATUS writes %0d hclk cycles apart lost: STATUS read 0x%08h, ahb_irq %b",
+                          name, edge_number, gap, first, irq_first));
+        end
+        if (edge_number >= CLEAR_KEEP_EDGE) clear_events++;
+      end
+      if (kept_from == 0)
+        $display("clear_twice %s, writes %0d hclk cycles apart: cleared on every edge", name, gap);
+      else
+        $display("clear_twice %s, writes %0d hclk cycles apart: cleared on edges%s, kept from edge %0d", name, gap,
+                 cleared == "" ? " none" : cleared, kept_from);
+    end
+    clear_lost += lost;
+    $display("clear_twice %s: %0d events lost from clk edge %0d on", name, lost, CLEAR_KEEP_EDGE);
+  endtask
+
+  task automatic run_clear_twice();
+    while (!event_waiting(STATUS_SOF_LOST)) @(posedge clk);
+    ahb_write(ADDR_IRQ_EN, 32'h2);
+    clear_sweep(STATUS_SOF_LOST, "SOF_LOST", 1, 12);
+    early_index = -1;
+    ahb_write(ADDR_IRQ_EN, 32'h0);
+    $display("clear_twice: %0d of %0d events lost from clk edge %0d on; the first clk edge fell %.3f to %.3f ns after the data phase",
+             clear_lost, clear_events, CLEAR_KEEP_EDGE, clear_phase_min, clear_phase_max);
+    clear_twice_done = 1'b1;
+  endtask
+
   task automatic report_response_hold(input int frame);
     $display("frame %0d response offered %0d cycles after the frame's first sample, held %0d cycles until frame %0d sample %0d, %0d cycles with a sample refused",
              frame, response_hold_offset[frame], response_hold_cycles[frame], frame + 1,
@@ -1339,6 +1541,11 @@ module harwich_sfn_tb;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("report=%d", report_limit));
     void'($value$plusargs("period_ns=%f", period_ns));
+    clear_twice = $test$plusargs("clear_twice");
+    if (clear_twice) begin
+      early_index = EARLY_FIRST;
+      early_offer = 64'h7fff_ffff_ffff_ffff;
+    end
     random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
     random_state ^= random_state >> 16;
     random_state *= 32'h85EB_CA6B;
@@ -1463,6 +1670,11 @@ module harwich_sfn_tb;
     fork
       config_writer();
     join_none
+    if (clear_twice) begin
+      fork
+        run_clear_twice();
+      join_none
+    end
 
     case (test_name)
       "ahb_first": run_ahb_first();
@@ -1473,6 +1685,7 @@ module harwich_sfn_tb;
       "race": run_race();
       default: run_plain();
     endcase
+    if (clear_twice && !clear_twice_done) error("the clear_twice trials did not end with the run");
 
     // case checks
     if (test_name == "changes") begin
