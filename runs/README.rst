@@ -598,3 +598,13 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - h3_interface_probes.rst
+   * - v2
+     - 7cbf9f1 bench, RTL and change 2 patch of 1e2fbed (before) and of 7cbf9f1 (after)
+     - bench option ``+clear_twice`` on A0, A1 and C2 (RTL): two STATUS writes 1 to 8 ``hclk`` cycles apart, an event on each ``clk`` edge after the second; before, with seed 1, 45 of 72 events from the fourth edge lost on A0 and 83 of 128 on A1 and C2, after 0 on seeds 1 to 20; sign-off lock, design and bench pass on A0, design and bench on A1 and C2 (clone)
+     -
+     -
+     -
+     -
+     -
+     -
+     - v2_clear_twice.rst
