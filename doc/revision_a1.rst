@@ -88,11 +88,16 @@ of A0's ``floor``:
      - run
      - checks
    * - A1
-     - ``+test=floor_seen +case=alternate``
+     - ``+test=floor_seen +case=alternate +clear_twice``
      - both changes: the alternating sign and FLOOR_SEEN
    * - C2
-     - ``+test=floor_seen``
+     - ``+test=floor_seen +clear_twice``
      - FLOOR_SEEN with a constant TX2 sign
+
+``+clear_twice`` adds the sweep of A0's ``floor`` run (two STATUS writes one
+to eight ``hclk`` cycles apart, then an event on each ``clk`` edge from the
+fourth after the second write), with a subcarrier below the floor as well
+as an early frame start, and requires both bits to read set.
 
 The run ``alternate`` (change 1 alone) and ``floor``, patched to expect
 FLOOR_SEEN set, stay available by their plusargs.
