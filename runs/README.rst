@@ -608,3 +608,23 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - v2_clear_twice.rst
+   * - u2
+     - 1fabdff and 3b15fad (case), 1e2fbed's bridge as the bad input
+     - unit case ``status-clear`` (Icarus, ``cdc_bridge`` alone): passes on the Gray-count clear (6,006 writes, each clear within 3 ``clk`` edges), fails on the toggle clear (3,105 errors)
+     -
+     -
+     -
+     -
+     -
+     -
+     - u2_status_clear.rst
+   * - b2
+     - 3d78a9f
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on A0: 16 of 16 bench runs, lines 99.80%, branches 99.40%, mutants 27 of 30 and 20 of 20 in control (main bench alone 27 of 30 and 19 of 20); survivors 18, 24 and the new 30 (``slot_base`` never reset)
+     -
+     -
+     -
+     -
+     -
+     -
+     - u2_status_clear.rst
