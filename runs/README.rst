@@ -628,3 +628,13 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - u2_status_clear.rst
+   * - p4
+     - 0f90a0b RTL (``frame_ctrl`` of 327a7b7)
+     - ``scripts/prove_slot_base.py`` (SBY, ``abc pdr``, unbounded) on survivor 30, ``slot_base`` never reset: PASS for slot 0, slot 1 and both (shadow copy, exact asynchronous resets, 7 to 23 s) and for slot 0 on the whole module against a copy (128 to 283 s); FAIL on three faults of the copy without reset (whole proof: the first frame's load dropped at step 3, pass C's loads dropped or loading a wrong base at step 12, one step a ``clk`` cycle); script 3 min 42 s to 6 min 9 s over three runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - p4_slot_base.rst
