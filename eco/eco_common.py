@@ -216,7 +216,7 @@ def begin():
         tcl("design_settings")
         tcl("set_global_routing_layer_adjustment Metal2 0.65")
         tcl("set_global_routing_layer_adjustment Metal3 0.5")
-        tcl("set_global_routing_layer_adjustment Metal4-Metal5 0.15")
+        tcl("set_global_routing_layer_adjustment Metal4-Metal5 0.0")
         tcl("global_route -start_incremental")
     for inst in protected:
         inst.setDoNotTouch(False)

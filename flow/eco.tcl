@@ -66,7 +66,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 # changed nets sees the resources that the full route saw.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental -allow_congestion

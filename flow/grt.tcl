@@ -16,11 +16,14 @@ file delete $congestion
 # macros, with a fifth of its tracks under the grid's straps. A tighter Metal2 keeps the detailed router's
 # pin access free. Metal3 is the pin channels' main east-west layer, where the capture cells need little
 # pin access, so it keeps 70% of its tracks (region adjustments would serve better, but this router's
-# resource count overflows with them). The tracks (0.48 um across, 0.42 um along the rows on Metal1 to
-# Metal5) were made at the floorplan.
+# resource count overflows with them). Metal4 and Metal5 keep every track: at 0.15 the first route of run
+# s39 ended with 90 overflow markers after 50 iterations, 85 of them Metal4 drops over the edges of the
+# macros beside channels B and D, where the pin channels' nets escaped onto Metal5 over the macros. At 0 it
+# ended with none after 13 iterations on the same database (trial g7), at 0.05 with one (g1). The tracks
+# (0.48 um across, 0.42 um along the rows on Metal1 to Metal5) were made at the floorplan.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
 # With Metal5 as its top layer the global router also takes Metal5 away over the macros (541,445 Metal5
 # resources against 833,878 with a layer above it). TopMetal1 is therefore given to it with no capacity,

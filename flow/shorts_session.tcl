@@ -53,7 +53,7 @@ if {[llength $names] == 0} {
 
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental -allow_congestion
