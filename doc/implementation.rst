@@ -103,9 +103,9 @@ of the 5 nm manufacturing grid.
 The channel heights come from the count of nets that leave a channel through
 its mouth (see Pin channels). After the clock tree of run m4, with 91 um
 channels in the west and 97.5 um in the east, 188, 297, 232 and 332 nets
-left channels A, B, E and D. A channel has about 3.4 east-west tracks per um
-in the global route (70% of Metal3's 2.38, and 85% of Metal5's less the 5
-tracks under each strap), so about 310 at 91 um. The four pin channels now
+left channels A, B, E and D. A channel had about 3.4 east-west tracks per um
+in the global route of that time (70% of Metal3's 2.38, and 85% of Metal5's
+less the 5 tracks under each strap), so about 310 at 91 um. The four pin channels now
 take all of the west stack's height that is left after its macros, the two
 back-to-back gaps, the IR pair and its channel, and 110 um for channel C, and
 the east channels are made the same. Channel C stays at least 110 um because
@@ -337,6 +337,15 @@ read -1.816 ns against sign-off's -1.897 ns; the stage itself had read
 -0.43 ns, and its repair had left ``sg13g2_buf_1`` fanout buffers on nets
 of 0.3 pF. These figures rest on the nominal extraction rules that sign-off
 uses and are estimates of the routed result.
+
+Layer adjustments: the global route keeps 35% of Metal2's tracks and 70%
+of Metal3's, for pin access, and every track of Metal4 and Metal5. With 85%
+of Metal4 and Metal5 the first route of run s39 ended with 90 overflow
+markers, 85 of them Metal4 drops over the macro edges beside channels B and
+D, where nets of the pin channels escaped onto Metal5 over the macros. On
+the same database all of Metal4 and Metal5 gave none (trial g7), 95% gave
+one, and all of Metal5 with 85% of Metal4 gave 71. The incremental routes of
+the later stages and of the ECO scripts keep every Metal4 and Metal5 track too.
 
 Clock tree: a register that hangs on a clock node more than 150 um away
 gets a ``sg13g2_buf_4`` with the other such registers of its region within
@@ -894,7 +903,7 @@ the run records):
      - -0.246 ns, -0.246 ns
 
 A trial global route of this placement, with the routing flow's layer
-adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5) and
+adjustments of that time (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5) and
 30 congestion iterations, ended with 4,894 overflows, against 31,074 before
 the channels were kept for the capture cells. Two thirds of the rest lie
 over SB4, EQ0 and EQ1, on the sample buffer's write data, the EQ store's read

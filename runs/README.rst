@@ -638,3 +638,33 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - p4_slot_base.rst
+   * - s39
+     - fresh clone of 1eb2189 beside the limits, empty build; ``make signoff RELEASE=1 THREADS=12``
+     - stopped in ``12_grt`` after 54 min: 90 overflow markers after 50 congestion iterations (Metal4 drops over the macro edges beside channels B and D)
+     - -0.454 (clock tree stage)
+     -
+     -
+     - 90
+     -
+     -
+     - s39_route_trials.rst
+   * - g1, g3, g5 to g8
+     - s39's ``11_mouths.odb``, one change to ``flow/grt.tcl`` each
+     - global route trials: Metal4 and Metal5 at 0.05 left 1 marker (g1), at 0 none after 13 iterations (g7); Metal3 at 0.2 200 (g3), Metal5 alone at 0 or 0.05 73 and 71 (g6, g5); g8 stopped
+     -
+     -
+     -
+     - 0 (g7)
+     -
+     -
+     - s39_route_trials.rst
+   * - t3
+     - f335f42 (release 1.1), ``make grt THREADS=4``
+     - reference: the clock tree stage left -0.457 ns, the first route reached no overflow after 31 of 50 iterations
+     - -0.457 (clock tree stage)
+     -
+     -
+     - 0
+     -
+     -
+     - s39_route_trials.rst
