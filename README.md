@@ -14,33 +14,33 @@ stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-Release 1.1 (commit f335f42, run s37) is signed off. It closes the
-same design in the kit's current cell Liberty as well as in sign-off's:
-the flow, the ECO scripts and the hand-off read-back judge every result in
-both readings, a second bench and a unit case catch more of the mutants,
-and the read-back of every revision reads at least 0 ns with the kit's
-Liberty. Its release run, one `make signoff RELEASE=1 THREADS=4` from a
-fresh clone of f335f42 with an empty build folder and the machine to
-itself, ended `signoff: 21 passed, 0 failed` after 5 h 01 min, with
-SIGNOFF PASS under the release bars on A0, A1 and C2. Release 1.0
-(commit c4b5aef, run s28) stays buildable as it was.
+Release 1.2 (commit ef71186) mends the STATUS clear: every STATUS write's
+clear now reaches the core by the fourth `clk` edge after its data phase,
+however closely writes follow each other, where a second write used to wipe
+the events that followed it. A0 is laid out anew and both steppings are
+rebuilt on it. Its release run, s40, is still running, so release 1.2 is not yet signed
+off. Release 1.1 (commit
+f335f42, run s37) and release 1.0 (commit c4b5aef, run s28) are signed off
+and stay buildable at their commits.
 
 ## Releases
 
 | release | commit | run | what changed | status |
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
-| 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench (runs `clamp`, `burst`, `race`, `wrap`); unit case `corr-command`; `make signoff` staggered | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2, read-back at least 0 on every revision, mode and corner |
+| 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench; unit case `corr-command`; `make signoff` staggered | signed off; its STATUS clear wipes the events that follow a second STATUS write within the bridge's round trip (mended in 1.2) |
+| 1.2 | ef71186 | s40 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not yet signed off: release run s40 running |
 
-Release 1.0's commit builds as it did: `git checkout c4b5aef` and `make
-signoff RELEASE=1` need nothing from later commits.
+Each release builds from its own commit: `git checkout COMMIT` and `make
+signoff RELEASE=1` need nothing from later commits. Release 1.1's A0
+layout, change 2 patch and ECO script (which tapped the toggle clear's tag
+and pending registers) run at f335f42, release 1.0's at c4b5aef.
 
 ## Targets and measured results
 
-Figures are from run s37 (`make signoff RELEASE=1` from a fresh clone of
-f335f42, the release run of release 1.1) unless the row names another
-run; they equal those of run s32 (`make signoff RECORD=1` at 78897c3, the
-record). Setup and hold
+Layout and sign-off figures are release 1.1's, from run s37 (`make
+signoff RELEASE=1` from a fresh clone of f335f42), until release 1.2's run
+s40 ends; bench figures are release 1.2's where the row names run b2. Setup and hold
 are given in both readings of the cell Liberty: sign-off's (revision
 0.1.3, the sign-off command's figure) and the kit's (revision 0.1.4, the
 read-back of the delivered views, which is what a chip team times).
@@ -62,79 +62,77 @@ read-back of the delivered views, which is what a chip team times).
 | DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s37 |
 | global route | no overflow | none after the first route and at the stage's end | s37 |
 | cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` (synthesis count also in s37) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20, A1 and C2 28 of 30 and 20 of 20 (second bench included; the main bench alone 19 of 20 in control, which is what a release counts); seed 2 on A0 29 of 30 and 19 of 20 (run b1) | b1, s32 (the same figures) |
-| bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.39% of branches; A1 and C2 99.80% and 99.40% (the main bench alone 99.41% and 97.26%) | b1, s32 (the same figures) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20 (the main bench alone 27 of 30 and 19 of 20, which is what a release counts); A1 and C2 not yet drawn on release 1.2's RTL (release 1.1: 28 of 30 and 20 of 20, run b1) | b2 |
+| bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.40% of branches (the main bench alone 99.4% and 97.3%) | b2 |
 
 The bench figures come from RTL simulation with the kit's SRAM models.
 Power is the sign-off command's figure at the typical corner on the
 workload's activity.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 keeps the RTL, the constraints, the outline and every stage
-of A0 up to `17_shorts` (md5-equal to release 1.0's). What changed:
+What changed:
 
-- `flow/readings.py` times a routed database in every reading, each in an
-  openroad session of its own (`flow/reading.tcl`): slow and fast, func
-  and shift, the kit's cell Liberty and sign-off's, and at the fast corner
-  the SDC from the constraints and as the hand-off delivers it.
-- `18_hold` puts delay cells on every endpoint below 0.02 ns in any
-  reading, in up to three rounds, and fails when its result reads below 0.
-  On A0 it adds three cells: two before the head of scan chain 6 and one
-  before `u_fft_link.capture_data[13]_reg/D`.
-- The ECO scripts time the drivers that they tap and their own result in
-  every reading and fail on a negative slack or an antenna violation.
-  A tapped driver with less than 0.5 ns of setup slack gets its first
-  inverter beside it, and long connections run through the least-cost
-  chain of single spare inverters with hops of at most 250 um. Change 2
-  takes 27 spares (25 in release 1.0).
-- `make handoff` fails when its read-back, with the kit's Liberty, finds a
-  negative setup or hold slack, and prints each revision's worst slacks.
-- The second bench (`[[extra_bench]]`, runs `clamp`, `burst`, `race` and
-  `wrap`) kills five survivors of the mutant draws and reaches the clamps,
-  the buffer wrap and the scan arm of the reset synchronizer (run b1).
-  The sign-off command counts it for coverage and mutants in ordinary
-  runs, but not at a release, where the figures stay the main bench's
-  (27 of 30 and 19 of 20).
+- `rtl/cdc_bridge.sv`: every STATUS write, and the first `hclk` edge after
+  `ahb_hresetn`, steps a four-bit Gray count that the core synchronizes bit
+  by bit, so no clear waits for another. Each snapshot carries the count
+  that the core has applied, and HOLD and SOF_LOST (FLOOR_SEEN in A1 and
+  C2) read as zero from the write until a snapshot with the current count
+  arrives. The interface gives the bound: the core takes the clear by the
+  fourth rising `clk` edge after the data phase and keeps every event from
+  that edge on. Change 2's patch masks FLOOR_SEEN the same way, and its ECO
+  script taps `clear_wait_reg` through one spare inverter.
+- Bench option `+clear_twice` (with `floor` on A0 and `floor_seen` on A1
+  and C2, since the main bench holds twelve runs): two STATUS writes one to
+  eight `hclk` cycles apart, then an event on each `clk` edge after the
+  second; every event from the fourth edge on must read set and raise
+  `ahb_irq`. It lost 45 of 72 events on A0 and 83 of 128 on A1 and C2 with
+  release 1.1's bridge, and none with the new one (run v2).
+- Unit case `make status-clear` (Icarus, `cdc_bridge` alone, directed and
+  20,000 random steps with both resets): every clear within four `clk`
+  edges, and STATUS never shows a bit that a write has cleared. It fails
+  on release 1.1's bridge with 3,105 errors (run u2).
+- The global route keeps every Metal4 and Metal5 track, in its own stage
+  and in every incremental route after it. With 85% the first route of the
+  new netlist ended with 90 overflow markers (run s39, trials g1 to g8 in
+  `runs/s39_route_trials.rst`).
+- CI's floorplan check judges `8_mouths.odb`, so CI holds the scan chains,
+  the spares and the cells in keep-outs (run c1).
+- The interface description and the specification restate the FFT hold
+  figures on one count and add the rules and bounds that were missing (run
+  h3); `scripts/schedule.py` gives the cycle at which body word 0 is sent.
 
-The causes of release 1.0's misses are in the implementation notes ("Two
-Liberty readings") and the revision A1 notes; the runs are in
-`runs/s30_s32_two_readings.rst`.
-
-The release run s37 (`runs/s37_release_1_1.rst`) took 5 h 01 min: A0's
-GDS after 3 h 11 min, both steppings after 4 h 01 min, and the sign-off of
-A0, A1 and C2 in the staggered order, the own checks and the hand-off in
-the last hour. The rtl comparison passed in all three whole runs (522, 641
-and 555 s). In sign-off's reading setup is +0.164 ns and hold +0.066 ns
-on A0, A1 and C2; in the read-back with the kit's Liberty setup is +0.027
-ns and hold +0.024 ns on all three. The clone did not sit beside the
-locked limits, so the lock check was not applicable in that run (A0 29
-checks, A1 and C2 30); run right after on the main checkout at the same
-sign-off files, `signoff run --only lock` passed on all three.
-
-Before it, the rtl comparison had failed in the side-by-side whole runs of
-run s32 and passed when the configurations were run by hand one after
-another (runs s34 to s36, SIGNOFF PASS on A0, A1 and C2); `make signoff`
-runs that staggered schedule (`SIGNOFF_SCHEDULE=staggered`), and run s37
-is its first run as one invocation.
+The release run s40 is one `make signoff RELEASE=1 THREADS=12` in a clone
+of ef71186 beside the locked limits. Its stages 1 to 11 were built from an
+empty build folder by run s39 at 1eb2189, whose inputs to those stages are
+the same, and s39's global route failed (see above); s40 moved the folder
+forward with `git merge --ff-only` and started at `12_grt`. Its global
+route ended with no overflow.
 
 Open and noticed:
 
-- The sign-off command's rtl comparison failed in every whole run of run
-  s32 (four groups side by side) and passed alone on the same databases
-  (50 to 54 s). In every failing whole run it ended just after a late
-  gate-level simulation. In the staggered schedule it passed in runs s34
-  to s36 and s37, so nothing stands in `signoff/pending`; the side-by-side
-  schedule is kept only as an option.
-- A release run must be cloned beside the locked limits for the lock
-  check to apply; run s37's was not (see above).
+- Release 1.2 is not signed off until run s40 ends with SIGNOFF PASS on
+  A0, A1 and C2. The targets table gives release 1.1's layout figures (run
+  s37) until then.
+- Mutants: on A0's new draw (run b2) 18, 24 and 30 survive, 27 of 30 and
+  19 of 20 in control by the main bench, above the bars. 30, the
+  never-reset `slot_base`, is proved equivalent by
+  `scripts/prove_slot_base.py` outside the sign-off (run p4), as
+  `term_first` is by `scripts/prove_term_first.py`; the EQ store's read
+  grant (18) and `rprime`'s load (24) stand with their arguments (run b1).
+  Seed 2's `tx2_neg` load condition is caught only by the unit case `make
+  corr-command` (run u1).
+- The unit cases and the bench model no metastability: the clear came on
+  the third `clk` edge at most in them, and the fourth is the design's
+  bound with a late first stage.
+- The floorplan check judges spares from `6_spares` on, but on `6_spares`
+  and `7_stitch` cells still lie over the SRAMs before legalization and fail
+  the 150 um reach; CI and `make signoff` judge `8_mouths` and `final.odb`
+  only.
 - `make signoff` must have the machine to itself: with other jobs beside
   it, the rtl comparison failed in every configuration (run s27).
-- A0's setup margin in the kit's reading is +0.027 ns (+0.164 ns in
-  sign-off's). The flow's repair stages before `18_hold` (`14_eco`,
-  `15_eco`) still repair in the kit's reading alone, both corners in one
-  session, with the SDC read ahead of the extraction. The kit's revision
-  was the worse reading in every probe, and `18_hold` judges their result.
+- The flow's repair stages before `18_hold` (`14_eco`, `15_eco`) repair in
+  the kit's reading alone; `18_hold` and the ECO scripts judge both.
 - Not checked by the sign-off: the density rules and the kit's extra DRC
   rules (the command leaves them out at this size), metal fill (the GDS has
   none, so the chip's fill must cover the block), the inside of the SRAMs,
@@ -142,40 +140,27 @@ Open and noticed:
   `scan_en` at 0 as a timing mode.
 - The cell count is about 1.8 times the first estimate. The planned size
   is corrected in the specification; nothing is cut or padded.
-- Mutants: three of the standard draw survive on A0 and two on A1 and C2,
-  above the bars (run b1). The never-reset `term_first` is proved
-  equivalent by `scripts/prove_term_first.py`, outside the sign-off; the
-  EQ store's read grant and `rprime`'s load stand with their arguments,
-  as does seed 2's `ahead == 0` test of `pos_written`. Seed 2's `tx2_neg`
-  load condition survives the block's benches (no case at the ports can
-  reach it) and is caught by the unit case `make corr-command`, which runs
-  `corr_bank` alone and is a CI step and an own check of `make signoff`
-  (run u1). See `runs/b1_bench_mutants.rst`.
+
+## Release 1.1
+
+Release 1.1 (commit f335f42) kept release 1.0's RTL and layout to
+`17_shorts` and closed the design in both readings of the cell Liberty:
+`flow/readings.py` times every routed database in the kit's Liberty and
+sign-off's, `18_hold` and the ECO scripts fail on a negative slack in
+either, and the hand-off's read-back fails on one. It added the second
+bench and the unit case `corr-command`. Its release run s37 ended
+`signoff: 21 passed, 0 failed` with SIGNOFF PASS on A0, A1 and C2, setup
++0.164 ns and hold +0.066 ns in sign-off's reading and +0.027 ns and
++0.024 ns in the kit's (`runs/s37_release_1_1.rst`). The lock check did not
+apply there, since the clone was not beside the locked limits.
 
 ## Release 1.0
 
-Release 1.0 is the design, flow and sign-off of commit c4b5aef. Its
-`make signoff RELEASE=1` (run s28) ended `signoff: 20 passed, 0 failed`
-with SIGNOFF PASS under the release bars on A0 (30 checks), A1 (31) and C2
-(31), and every own check passed. Its figures in sign-off's reading: setup
-+0.164 ns (A0), +0.089 ns (A1), +0.115 ns (C2); hold +0.057 ns on all
-three; static IR drop VDD 0.098%, VSS 0.108%; power 57.92 mW (an
-estimate); utilization 54.6%; spares 2.35% of cell area within 112 um;
-change 1 one spare, change 2 25. Its own read-back with the kit's cell
-Liberty read setup +0.027 ns (A0), -0.137 ns (A1) and -0.111 ns (C2), and
-hold -0.003 ns (A0) and -0.005 ns (A1, C2) in shift at the fast corner.
-Release 1.1 closes those.
-
-How run s28 was made: the folder was a fresh clone of d14e96f with an
-empty build, where `make gds THREADS=4` built synthesis to GDS (2 h 26
-min). It was then moved forward with `git merge --ff-only` to 0d8e15c,
-where `make gds a1-eco c2-eco THREADS=4` reran the stages whose flow files
-had changed and built both steppings, and then to c4b5aef, where `make
-signoff RELEASE=1` found every stage current and ran the sign-off in 32
-minutes. Every stage database has the md5 of the ordinary run s27's. A
-later single invocation from a fresh clone of a23e8be with an empty build
-folder and an idle machine ended the same way (20 passed, 0 failed,
-SIGNOFF PASS on all three) after 4 h 07 min, with the same figures.
+Release 1.0 (commit c4b5aef) is the first signed-off design: its release
+run s28 ended `signoff: 20 passed, 0 failed` with SIGNOFF PASS on A0, A1
+and C2 (`runs/s27_s29_release.rst`). Its read-back with the kit's cell
+Liberty read setup -0.137 ns on A1 and -0.111 ns on C2, which release 1.1
+closed.
 
 ## Tools
 
