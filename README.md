@@ -61,7 +61,7 @@ read-back of the delivered views, which is what a chip team times).
 | scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s37, `make signoff-scan` |
 | DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s37 |
 | global route | no overflow | none after the first route and at the stage's end | s37 |
-| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,946 after synthesis (53,520 counted by the size check, buffers and ties aside); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s32, `make cells` (synthesis count also in s37) |
+| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,983 after synthesis (53,568 without buffers and ties); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s39's synthesis (the netlist of s40), `scripts/count_cells.py` |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20 (the main bench alone 27 of 30 and 19 of 20, which is what a release counts); A1 and C2 not yet drawn on release 1.2's RTL (release 1.1: 28 of 30 and 20 of 20, run b1) | b2 |
 | bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.40% of branches (the main bench alone 99.4% and 97.3%) | b2 |
 
