@@ -668,3 +668,13 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - s39_route_trials.rst
+   * - ci1, ci2
+     - 1eb2189 (ci1), 7c8a8a8 (ci2); fresh clones, ``.ci/run`` with an empty ``HOME``, beside the release runs s39 and s40
+     - ``ci: 8 passed, 0 failed`` in 8 min 09 s (ci1) and 10 min 07 s (ci2), with the ``status-clear`` step and the floorplan check on ``8_mouths.odb``
+     -
+     -
+     -
+     -
+     -
+     -
+     - u2_status_clear.rst
