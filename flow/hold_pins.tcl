@@ -136,7 +136,17 @@ while {1} {
   detailed_route -output_drc $reports/hold_pins_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
   set markers [llength [regexp -all -inline {violation type} [read [open $reports/hold_pins_drc.rpt]]]]
   puts "hold pins: round $round, $markers markers after the detailed route"
-  check_antennas -report_file $reports/hold_pins_antennas.rpt
+
+  # A delay cell's new wires can break an antenna rule (run s40: scan_in_gated_5 on Metal2 at 203.61
+  # against 200), and no later stage repairs one, so each round repairs as the detailed route stage does.
+  for {set repair 1} {$repair <= 2 && [check_antennas]} {incr repair} {
+    repair_antennas sg13g2_antennanp -iterations 5
+    detailed_route -output_drc $reports/hold_pins_drc.rpt -droute_end_iter 12 -verbose 1
+  }
+  set antennas [check_antennas -report_file $reports/hold_pins_antennas.rpt]
+  if {$antennas > 0} {
+    error "hold pins: round $round leaves $antennas antenna violations (see $reports/hold_pins_antennas.rpt)"
+  }
 
   incr round
   set timed $reports/hold_round$round
