@@ -678,3 +678,23 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - u2_status_clear.rst
+   * - s40
+     - ef71186, s39's clone moved forward (stages 1 to 11 kept); ``make signoff RELEASE=1 THREADS=12``
+     - global route with no overflow, detailed route to ``17_shorts``; stopped in ``18_hold`` on a Metal2 antenna ratio of 203.61 (limit 200) at a new delay cell
+     -
+     -
+     -
+     - 0
+     - 1 short before ``18_hold``, 0 after its round 1
+     -
+     - s40_s41_release_1_2.rst
+   * - s41
+     - 896e243, the same clone moved forward; ``make signoff RELEASE=1 THREADS=12`` from ``18_hold``
+     - running
+     -
+     -
+     -
+     -
+     -
+     -
+     - s40_s41_release_1_2.rst

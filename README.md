@@ -14,11 +14,11 @@ stepping adds change 2 alone.
 
 ![placed layout](doc/layout_small.png)
 
-Release 1.2 (commit ef71186) mends the STATUS clear: every STATUS write's
+Release 1.2 (commit 896e243) mends the STATUS clear: every STATUS write's
 clear now reaches the core by the fourth `clk` edge after its data phase,
 however closely writes follow each other, where a second write used to wipe
 the events that followed it. A0 is laid out anew and both steppings are
-rebuilt on it. Its release run, s40, is still running, so release 1.2 is not yet signed
+rebuilt on it. Its release run, s41, is still running, so release 1.2 is not yet signed
 off. Release 1.1 (commit
 f335f42, run s37) and release 1.0 (commit c4b5aef, run s28) are signed off
 and stay buildable at their commits.
@@ -29,7 +29,7 @@ and stay buildable at their commits.
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
 | 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench; unit case `corr-command`; `make signoff` staggered | signed off; its STATUS clear wipes the events that follow a second STATUS write within the bridge's round trip (mended in 1.2) |
-| 1.2 | ef71186 | s40 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not yet signed off: release run s40 running |
+| 1.2 | 896e243 | s41 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not yet signed off: release run s41 running |
 
 Each release builds from its own commit: `git checkout COMMIT` and `make
 signoff RELEASE=1` need nothing from later commits. Release 1.1's A0
@@ -40,7 +40,7 @@ and pending registers) run at f335f42, release 1.0's at c4b5aef.
 
 Layout and sign-off figures are release 1.1's, from run s37 (`make
 signoff RELEASE=1` from a fresh clone of f335f42), until release 1.2's run
-s40 ends; bench figures are release 1.2's where the row names run b2. Setup and hold
+s41 ends; bench figures are release 1.2's where the row names run b2. Setup and hold
 are given in both readings of the cell Liberty: sign-off's (revision
 0.1.3, the sign-off command's figure) and the kit's (revision 0.1.4, the
 read-back of the delivered views, which is what a chip team times).
@@ -61,7 +61,7 @@ read-back of the delivered views, which is what a chip team times).
 | scan | full scan, 8 chains, domains apart | 6,544 flops, 7 x 918 or 919 on clk, 112 on hclk; every chain shifts in the routed netlist (983 cycles) | s37, `make signoff-scan` |
 | DRC, LVS, antennas, routing | clean | clean on A0, A1 and C2 | s37 |
 | global route | no overflow | none after the first route and at the stage's end | s37 |
-| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,983 after synthesis (53,568 without buffers and ties); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s39's synthesis (the netlist of s40), `scripts/count_cells.py` |
+| cell count | about 32,000 (first estimate); the planned size is corrected to about 57,000 at LANES 24, and the size check holds the netlist to 1.5 times the locked 64,000 | 56,983 after synthesis (53,568 without buffers and ties); the correlator lanes (22,498) and the equalizer (18,883) are larger than first estimated, and 24 lanes is the fewest that hold 75,000 cycles a frame | s39's synthesis (the netlist of s39 to s41), `scripts/count_cells.py` |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control logic | A0 27 of 30 and 20 of 20 (the main bench alone 27 of 30 and 19 of 20, which is what a release counts); A1 and C2 not yet drawn on release 1.2's RTL (release 1.1: 28 of 30 and 20 of 20, run b1) | b2 |
 | bench coverage (sign-off bar) | 90% of lines and branches | A0 99.80% of lines, 99.40% of branches (the main bench alone 99.4% and 97.3%) | b2 |
 
@@ -96,22 +96,26 @@ What changed:
   and in every incremental route after it. With 85% the first route of the
   new netlist ended with 90 overflow markers (run s39, trials g1 to g8 in
   `runs/s39_route_trials.rst`).
+- `18_hold` repairs antennas after each round's detailed route and fails on
+  any that remain (run s40).
 - CI's floorplan check judges `8_mouths.odb`, so CI holds the scan chains,
   the spares and the cells in keep-outs (run c1).
 - The interface description and the specification restate the FFT hold
   figures on one count and add the rules and bounds that were missing (run
   h3); `scripts/schedule.py` gives the cycle at which body word 0 is sent.
 
-The release run s40 is one `make signoff RELEASE=1 THREADS=12` in a clone
-of ef71186 beside the locked limits. Its stages 1 to 11 were built from an
-empty build folder by run s39 at 1eb2189, whose inputs to those stages are
-the same, and s39's global route failed (see above); s40 moved the folder
-forward with `git merge --ff-only` and started at `12_grt`. Its global
-route ended with no overflow.
+The release run is one `make signoff RELEASE=1 THREADS=12` in a clone
+beside the locked limits, started from an empty build folder at 1eb2189
+(run s39) and moved forward with `git merge --ff-only` after each fix, so
+that make rebuilt only the stages whose inputs changed. Run s39 stopped at
+the global route (90 overflow markers), run s40 at ef71186 started at
+`12_grt` and was stopped in `18_hold`, whose new delay cell broke an
+antenna rule that no later stage repairs, and run s41 at 896e243 started at
+`18_hold` (`runs/s40_s41_release_1_2.rst`).
 
 Open and noticed:
 
-- Release 1.2 is not signed off until run s40 ends with SIGNOFF PASS on
+- Release 1.2 is not signed off until run s41 ends with SIGNOFF PASS on
   A0, A1 and C2. The targets table gives release 1.1's layout figures (run
   s37) until then.
 - Mutants: on A0's new draw (run b2) 18, 24 and 30 survive, 27 of 30 and
