@@ -216,12 +216,15 @@ register file sees them.
 
 HOLD, SOF_LOST and FRAMES reach the register file in the bridge's status
 snapshots. Once both sides of the bridge have settled after their resets,
-an event shows in every STATUS read whose address phase ends on or after
-the tenth rising edge of ``hclk`` after the ``clk`` edge of the event. That
-edge is the one that takes the sample that sets SOF_LOST or HOLD (for HOLD
-the first sample that ingest cannot write), or the one at which the
-demapper takes subcarrier 3,779 (FRAMES). A STATUS write masks HOLD and
-SOF_LOST until its clear has ended (see "Register access and the bridge").
+and three snapshots have arrived after an ``ahb_hresetn``, an event shows
+in every STATUS read whose address phase ends on or after the tenth rising
+edge of ``hclk`` after the ``clk`` edge of the event. That edge is the one
+that takes the sample that sets SOF_LOST or HOLD (for HOLD the first sample
+that ingest cannot write), or the one at which the demapper takes
+subcarrier 3,779 (FRAMES). A STATUS write masks HOLD and SOF_LOST until a
+snapshot taken after the core has applied its clear arrives, so the bound
+holds for every event that the clear keeps (see "Register access and the
+bridge") unless another STATUS write follows.
 
 Revision A1
 -----------
