@@ -45,6 +45,19 @@ two rounds) and fails on any that remain.
 s41 (896e243, from ``18_hold``)
 -------------------------------
 
-Started 19:51:46.
+Started 19:51:46. ``18_hold``'s first round put the same two delay cells
+in, its detailed route left no marker, and the antenna repair took the one
+violation to none::
+
+    hold pins: round 1, 0 markers after the detailed route
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO ANT-0002] Found 0 net violations.
+    hold pins: round 2, 0 found below 0.02 ns, 0 to get a delay cell
+    hold pins: worst setup 0.003 ns (slow, func, kit, constraints)
+    hold pins: worst hold 0.024 ns (fast, func, kit, constraints)
+
+A0's GDS was written at 20:18. Change 1's ECO on it read at least 0 in
+every reading (worst setup +0.003 ns, hold +0.024 ns, both in the kit's
+Liberty).
 
 RESULT
