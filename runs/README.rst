@@ -690,7 +690,7 @@ own reports at the slow corner unless the column says otherwise. A record
      - s40_s41_release_1_2.rst
    * - s41
      - 896e243, the same clone moved forward; ``make signoff RELEASE=1 THREADS=12`` from ``18_hold``
-     - running
+     - ``18_hold`` antenna repaired, A0 GDS, change 1 passed; change 2's ECO on A1 read -0.552 ns setup at the sticky FLOOR_SEEN flop and failed, so the steppings, their sign-off and the hand-off were not built
      -
      -
      -

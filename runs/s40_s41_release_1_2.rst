@@ -60,4 +60,23 @@ A0's GDS was written at 20:18. Change 1's ECO on it read at least 0 in
 every reading (worst setup +0.003 ns, hold +0.024 ns, both in the kit's
 Liberty).
 
-RESULT
+Change 2's ECO on A1 then failed its own timing check, and the run stopped
+at 20:33 with ``signoff: the build to GDS or a stepping's ECO failed``::
+
+    readings change2_readings: slow   func   kit      constraints    -0.552     -0.552    0.107     0.000
+    readings change2_readings: slow   func   flow     constraints    -0.429     -0.429    0.173     0.000
+    readings change2_readings: worst setup -0.552 ns (slow, func, kit, constraints)
+    end max spare_085_ff/D -0.5520
+
+The endpoint is the sticky FLOOR_SEEN flop, which the script places among
+the spares by the bridge at the bottom of the die (1,401, 81 um). Its data
+input joins ``u_equalizer.floor_hit_take``, which leaves the equalizer near
+(2,100, 1,200 um) and runs 1,468 um through eight spare inverters to the
+AND gate and 561 um through two more to the flop's next-state gate.
+``floor_hit``'s own loads had 0.537 ns of slack, ``floor_hit_take`` had no
+load before the change. Release 1.1's layout had the same arrangement (1,441
+and 471 um) and met timing in both readings. Where the extra 0.58 ns comes
+from was not traced: the failed database was removed by make, and no path
+report was written. C2's ECO, which is the same script, was not reached.
+
+Not run: the sign-off of A1 and C2, the hand-off, the layer comparisons.

@@ -18,8 +18,8 @@ Release 1.2 (commit 896e243) mends the STATUS clear: every STATUS write's
 clear now reaches the core by the fourth `clk` edge after its data phase,
 however closely writes follow each other, where a second write used to wipe
 the events that followed it. A0 is laid out anew and both steppings are
-rebuilt on it. Its release run, s41, is still running, so release 1.2 is not yet signed
-off. Release 1.1 (commit
+rebuilt on it. It is not signed off: in its release run (s41) change 2's ECO on the new
+layout misses setup by 0.552 ns, so neither stepping was built. Release 1.1 (commit
 f335f42, run s37) and release 1.0 (commit c4b5aef, run s28) are signed off
 and stay buildable at their commits.
 
@@ -29,7 +29,7 @@ and stay buildable at their commits.
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
 | 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench; unit case `corr-command`; `make signoff` staggered | signed off; its STATUS clear wipes the events that follow a second STATUS write within the bridge's round trip (mended in 1.2) |
-| 1.2 | 896e243 | s41 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not yet signed off: release run s41 running |
+| 1.2 | 896e243 | s41 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not signed off: change 2's ECO on the new A0 misses setup by 0.552 ns at the sticky FLOOR_SEEN flop (run s41) |
 
 Each release builds from its own commit: `git checkout COMMIT` and `make
 signoff RELEASE=1` need nothing from later commits. Release 1.1's A0
@@ -39,8 +39,8 @@ and pending registers) run at f335f42, release 1.0's at c4b5aef.
 ## Targets and measured results
 
 Layout and sign-off figures are release 1.1's, from run s37 (`make
-signoff RELEASE=1` from a fresh clone of f335f42), until release 1.2's run
-s41 ends; bench figures are release 1.2's where the row names run b2. Setup and hold
+signoff RELEASE=1` from a fresh clone of f335f42) where no release 1.2
+figure exists; bench figures are release 1.2's where the row names run b2. Setup and hold
 are given in both readings of the cell Liberty: sign-off's (revision
 0.1.3, the sign-off command's figure) and the kit's (revision 0.1.4, the
 read-back of the delivered views, which is what a chip team times).
@@ -115,9 +115,13 @@ antenna rule that no later stage repairs, and run s41 at 896e243 started at
 
 Open and noticed:
 
-- Release 1.2 is not signed off until run s41 ends with SIGNOFF PASS on
-  A0, A1 and C2. The targets table gives release 1.1's layout figures (run
-  s37) until then.
+- Release 1.2 is not signed off. Change 2's ECO script on the new A0
+  leaves -0.552 ns of setup at the sticky FLOOR_SEEN flop, which it places
+  by the bridge at the bottom of the die, 2 mm of spare inverters from the
+  equalizer's `floor_hit_take` (run s41). The script fails on a negative
+  slack, so A1 and C2 were not built, signed off or handed off. The
+  targets table gives release 1.1's layout figures (run s37) where no
+  release 1.2 figure exists.
 - Mutants: on A0's new draw (run b2) 18, 24 and 30 survive, 27 of 30 and
   19 of 20 in control by the main bench, above the bars. 30, the
   never-reset `slot_base`, is proved equivalent by
