@@ -698,3 +698,13 @@ own reports at the slow corner unless the column says otherwise. A record
      -
      -
      - s40_s41_release_1_2.rst
+   * - s42
+     - 896e243, run s41's A0 database; ``make signoff-a0 RELEASE=1``, ``make signoff-rtl`` and A0's own checks
+     - SIGNOFF FAIL on A0: 27 passed, port skew 0.681 ns (bar 0.5), fanout 10 (bar 8) at one buffer, record differs; DRC, LVS, rtl and own checks pass
+     - +0.120 (sign-off)
+     - 0
+     - +0.067
+     - none
+     - 0 (DRC passed)
+     - 1.08888e+06
+     - s40_s41_release_1_2.rst

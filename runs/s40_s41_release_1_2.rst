@@ -80,3 +80,39 @@ from was not traced: the failed database was removed by make, and no path
 report was written. C2's ECO, which is the same script, was not reached.
 
 Not run: the sign-off of A1 and C2, the hand-off, the layer comparisons.
+
+s42: A0's sign-off on run s41's database
+----------------------------------------
+
+After s41 had stopped, ``make signoff-a0 RELEASE=1 THREADS=12``, then
+``make signoff-rtl`` and the own checks that need only A0, in the same
+folder (20:38 to 21:03)::
+
+    FAIL  electrical   13 of 19 items passed, 172 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst _091775_/X 10 (at most 8)
+    FAIL  clocks       14 of 16 items passed, 304 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.68073 ns (at most 0.5), u_fft_link.capture_data[3]_reg/CLK at 3.988, mean 3.307; 7 of 155 port registers over
+            fail port_skew/func/typ_1p20V_25C/clk: 0.50744 ns (at most 0.5), u_fft_link.capture_data[3]_reg/CLK at 2.596, mean 2.088; 7 of 155 port registers over
+    FAIL  record       15 of 17 items passed, 0 s
+            fail excepted_endpoints: 2324, recorded as 2284 (within 0.02)
+            fail wire_length_um: 4.7068e+06, recorded as 4.8417e+06 (within 9.68e+04)
+    SIGNOFF FAIL harwich_sfn (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+DRC, LVS, antennas, routing, crossings, IR (0.149%), power (58.32 mW, an
+estimate), setup (+0.120 ns) and hold (+0.067 ns) in sign-off's reading
+and the rtl comparison (in the whole run and alone, 82 s) passed. The own
+checks passed: the scan shift (6,564 flops, 985 cycles at 40 ns), the
+floorplan check on ``final.odb`` (utilization 54.6%, spares 2.36% of cell
+area, every cell within 109 um of each kind), four-state, ``corr-command``
+and ``status-clear``.
+
+- Port skew: seven port registers of ``u_fft_link``'s capture stage are
+  clocked up to 0.68 ns after the mean; release 1.1's layout met the 0.5 ns
+  bar. Not traced.
+- Fanout: ``_091775_`` (``sg13g2_buf_1``) drives ten NOR gates on
+  ``_041698_``. Which stage left it was not traced.
+- Record: ``runs/signoff.csv`` holds release 1.1's figures, and a release
+  compares them; a ``RECORD=1`` run of a layout that passes must write
+  release 1.2's.
+
+All three stand in ``signoff/pending`` with the change 2 ECO miss.
