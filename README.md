@@ -19,7 +19,8 @@ clear now reaches the core by the fourth `clk` edge after its data phase,
 however closely writes follow each other, where a second write used to wipe
 the events that followed it. A0 is laid out anew and both steppings are
 rebuilt on it. It is not signed off: in its release run (s41) change 2's ECO on the new
-layout misses setup by 0.552 ns, so neither stepping was built. Release 1.1 (commit
+layout misses setup by 0.552 ns, so neither stepping was built, and A0's
+own sign-off (run s42) fails port skew, one fanout and the record. Release 1.1 (commit
 f335f42, run s37) and release 1.0 (commit c4b5aef, run s28) are signed off
 and stay buildable at their commits.
 
@@ -29,7 +30,7 @@ and stay buildable at their commits.
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
 | 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench; unit case `corr-command`; `make signoff` staggered | signed off; its STATUS clear wipes the events that follow a second STATUS write within the bridge's round trip (mended in 1.2) |
-| 1.2 | 896e243 | s41 (release) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not signed off: change 2's ECO on the new A0 misses setup by 0.552 ns at the sticky FLOOR_SEEN flop (run s41) |
+| 1.2 | 896e243 | s41 (release), s42 (A0) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not signed off: change 2's ECO on the new A0 misses setup by 0.552 ns at the sticky FLOOR_SEEN flop (run s41); A0 fails port skew (0.681 ns against 0.5), one fanout (10 against 8) and the record (run s42) |
 
 Each release builds from its own commit: `git checkout COMMIT` and `make
 signoff RELEASE=1` need nothing from later commits. Release 1.1's A0
@@ -122,6 +123,13 @@ Open and noticed:
   slack, so A1 and C2 were not built, signed off or handed off. The
   targets table gives release 1.1's layout figures (run s37) where no
   release 1.2 figure exists.
+- A0's sign-off on the new layout (run s42) ends SIGNOFF FAIL with 27
+  checks passed: port skew on `clk` is 0.681 ns at the slow corner against
+  0.5 (seven capture registers of `u_fft_link`), `_091775_` drives ten
+  loads against a fanout limit of 8, and the record (`runs/signoff.csv`)
+  still holds release 1.1's figures. DRC, LVS, the rtl comparison, IR
+  (0.149%), setup (+0.120 ns) and hold (+0.067 ns) in sign-off's reading
+  pass. These misses and change 2's stand in `signoff/pending`.
 - Mutants: on A0's new draw (run b2) 18, 24 and 30 survive, 27 of 30 and
   19 of 20 in control by the main bench, above the bars. 30, the
   never-reset `slot_base`, is proved equivalent by
