@@ -116,3 +116,12 @@ and ``status-clear``.
   release 1.2's.
 
 All three stand in ``signoff/pending`` with the change 2 ECO miss.
+
+Layout
+------
+
+``s41_routed.png``: A0 drawn from run s41's GDS by
+``scripts/layout_picture.py``.
+
+.. image:: s41_routed.png
+   :width: 600
