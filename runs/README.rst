@@ -708,3 +708,13 @@ own reports at the slow corner unless the column says otherwise. A record
      - 0 (DRC passed)
      - 1.08888e+06
      - s40_s41_release_1_2.rst
+   * - ci3
+     - c17e274, fresh clone, ``.ci/run`` with an empty ``HOME``, the machine otherwise idle
+     - ``ci: 8 passed, 0 failed`` in 7 min 49 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - u2_status_clear.rst
