@@ -17,8 +17,8 @@ stepping adds change 2 alone.
 Release 1.2 (commit 896e243) mends the STATUS clear: every STATUS write's
 clear now reaches the core by the fourth `clk` edge after its data phase,
 however closely writes follow each other, where a second write used to wipe
-the events that followed it. A0 is laid out anew and both steppings are
-rebuilt on it. It is not signed off: in its release run (s41) change 2's ECO on the new
+the events that followed it. A0 is laid out anew, and the steppings are to
+be rebuilt on it. It is not signed off: in its release run (s41) change 2's ECO on the new
 layout misses setup by 0.552 ns, so neither stepping was built, and A0's
 own sign-off (run s42) fails port skew, one fanout and the record. Release 1.1 (commit
 f335f42, run s37) and release 1.0 (commit c4b5aef, run s28) are signed off
@@ -30,7 +30,7 @@ and stay buildable at their commits.
 |---|---|---|---|---|
 | 1.0 | c4b5aef | s28 | A0 with spare clusters, the steppings A1 (changes 1 and 2) and C2 (change 2), the hand-off with read-back | signed off: SIGNOFF PASS under the release bars on A0, A1 and C2 |
 | 1.1 | f335f42 | s37 (release), s32 (record) | `18_hold` and the ECO scripts judge both cell Liberty revisions and the delivered SDC; change 2's repeaters rebuilt; the read-back fails on a negative slack; second bench; unit case `corr-command`; `make signoff` staggered | signed off; its STATUS clear wipes the events that follow a second STATUS write within the bridge's round trip (mended in 1.2) |
-| 1.2 | 896e243 | s41 (release), s42 (A0) | STATUS clear as a Gray count, A0 laid out anew and both steppings rebuilt on it; the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not signed off: change 2's ECO on the new A0 misses setup by 0.552 ns at the sticky FLOOR_SEEN flop (run s41); A0 fails port skew (0.681 ns against 0.5), one fanout (10 against 8) and the record (run s42) |
+| 1.2 | 896e243 | s41 (release), s42 (A0) | STATUS clear as a Gray count, A0 laid out anew (the steppings not yet rebuilt on it); the global route keeps every Metal4 and Metal5 track; bench option `+clear_twice`, unit case `status-clear`; CI's floorplan check on `8_mouths` | not signed off: change 2's ECO on the new A0 misses setup by 0.552 ns at the sticky FLOOR_SEEN flop (run s41); A0 fails port skew (0.681 ns against 0.5), one fanout (10 against 8) and the record (run s42) |
 
 Each release builds from its own commit: `git checkout COMMIT` and `make
 signoff RELEASE=1` need nothing from later commits. Release 1.1's A0
